@@ -179,8 +179,10 @@ route-window: $(FLOW_DIR)/groute.odb
 
 # the flow's own estimate of the supply drop (IR_DB, the placed database by default)
 IR_DB ?= $(FLOW_DIR)/place.odb
+IR_SOURCE ?= FULL
+IR_OUT ?= $(FLOW_DIR)/ir
 ir-estimate:
-	IR_DB=$(IR_DB) openroad -no_init -exit -threads 2 flow/ir_estimate.tcl
+	IR_DB=$(IR_DB) IR_SOURCE=$(IR_SOURCE) IR_OUT=$(IR_OUT) openroad -no_init -exit -threads 2 flow/ir_estimate.tcl
 
 # layout picture of the placed database (runs/ keeps the one of each recorded run)
 picture: $(FLOW_DIR)/place.odb

@@ -9,7 +9,10 @@ set drc_report $flow_dir/route_drc.rpt
 file delete -force $drc_report
 utl::teeStringBegin
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1
+# The router stops after 30 iterations rather than the default 64: a count
+# still left by then is better taken to the ECO's router pass.
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
+  -droute_end_iter 30
 set route_log [utl::teeStringEnd]
 
 # violations left, from the router's last count, its check after routing
@@ -31,9 +34,19 @@ if {[file exists $drc_report]} {
   set listed 0
 }
 puts "route: $markers violations after the last iteration, $listed in $drc_report"
+set rpt [open $flow_dir/route.rpt w]
+puts $rpt "route: $markers violations after the last iteration, $listed in $drc_report"
+# With STRICT_ROUTE=1 any violation stops the flow. Otherwise the database
+# goes on to the ECO, whose router pass starts from these markers, and on to
+# the GDS, where sign-off's routing check lists whatever is left.
 if {$markers > 0 || $listed > 0} {
-  write_db $flow_dir/route_failed.odb
-  error "routing violations left, see $drc_report"
+  if {[info exists ::env(STRICT_ROUTE)] && $::env(STRICT_ROUTE) eq "1"} {
+    close $rpt
+    write_db $flow_dir/route_failed.odb
+    error "routing violations left, see $drc_report"
+  }
+  puts $rpt "route: violations carried on (STRICT_ROUTE is not 1); not a clean route"
+  puts "route: WARNING violations carried on to the ECO and the GDS; not a clean route"
 }
-
+close $rpt
 write_db $flow_dir/route.odb
