@@ -171,9 +171,11 @@ signoff: $(FLOW_DIR)/final.gds
 # GRID_COLUMNS cuts from the rails to M9 (empty: as many as fit)
 WINDOW ?= 60 60 100 100
 GRID_COLUMNS ?= 1
+GRID_PITCH ?= 10.8
+GRID_WIDTH ?= 1.0
 route-window: $(FLOW_DIR)/groute.odb
 	mkdir -p $(FLOW_DIR)/window
-	WINDOW="$(WINDOW)" GRID_COLUMNS="$(GRID_COLUMNS)" WINDOW_DIR=$(FLOW_DIR)/window \
+	WINDOW="$(WINDOW)" GRID_COLUMNS="$(GRID_COLUMNS)" GRID_PITCH="$(GRID_PITCH)" GRID_WIDTH="$(GRID_WIDTH)" WINDOW_DIR=$(FLOW_DIR)/window \
 	  openroad -no_init -exit -threads 3 -log $(FLOW_DIR)/window/route.log flow/route_window.tcl
 	python3 flow/drc_summary.py $(FLOW_DIR)/window/drc.rpt
 
