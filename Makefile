@@ -14,7 +14,7 @@ STAMPS = $(FLOW_DIR)/stamps
 OPENROAD = openroad -no_init -exit -threads 4
 TIME = /usr/bin/time -f '%e s, %M KB' -o
 
-.PHONY: all synth scan floorplan pdn gplace place stitch cts groute route eco fill final gds signoff scan-shift route-window ir-estimate picture clean-flow FORCE
+.PHONY: all synth scan floorplan pdn gplace place stitch cts groute route eco fill final gds signoff scan-shift route-window ir-estimate picture gds-picture clean-flow FORCE
 .DELETE_ON_ERROR:
 all: gds
 
@@ -190,6 +190,11 @@ ir-estimate:
 picture: $(FLOW_DIR)/place.odb
 	PICTURE_DB=$(FLOW_DIR)/place.odb PICTURE_BOXES=$(FLOW_DIR)/boxes.txt $(OPENROAD) flow/picture_dump.tcl
 	python3 flow/picture.py $(FLOW_DIR)/boxes.txt $(FLOW_DIR)/place.png
+
+# layout picture of the streamed GDS, all layers (Python with the klayout module)
+PYTHON_EXE ?= python3
+gds-picture:
+	$(PYTHON_EXE) flow/gds_picture.py $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png 2400
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
