@@ -43,8 +43,8 @@ endef
 
 SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl flow/platform.tcl
 SCAN_INPUTS = $(FLOW_DIR)/synth.v flow/scan_swap.tcl flow/liberty.tcl flow/platform.tcl
-FLOORPLAN_INPUTS = $(FLOW_DIR)/scan.odb flow/floorplan.tcl flow/platform.tcl
-PDN_INPUTS = $(FLOW_DIR)/floorplan.odb flow/pdn.tcl flow/platform.tcl
+FLOORPLAN_INPUTS = $(FLOW_DIR)/scan.odb flow/floorplan.tcl flow/grid.tcl flow/platform.tcl
+PDN_INPUTS = $(FLOW_DIR)/floorplan.odb flow/pdn.tcl flow/grid.tcl flow/platform.tcl
 GPLACE_INPUTS = $(FLOW_DIR)/pdn.odb $(SDC) flow/gplace.tcl flow/slice_place.tcl flow/rc.tcl flow/liberty.tcl flow/platform.tcl
 PLACE_INPUTS = $(FLOW_DIR)/gplace.odb $(SDC) flow/place.tcl flow/rc.tcl flow/liberty.tcl flow/platform.tcl
 STITCH_INPUTS = $(FLOW_DIR)/place.odb flow/scan_stitch.tcl flow/bands.tcl flow/platform.tcl

@@ -101,19 +101,20 @@ set ring_x0 [expr {$site * round(($core_x0 + $core_x1 - $ring_width) / 2 / $site
 # ring on the strap pattern
 # The rows in a channel between two SRAM columns, and in the one between the
 # weight SRAM and the ring, reach the grid only through the M9 straps that
-# cross them (pitch 10.8 um from 2.7 um into the core, 1.0 um wide, VDD 5.4 um
-# after VSS). The ring is moved by the fewest sites that put a whole strap of
-# each net over the rows of every channel, or pdngen leaves them unconnected.
-set strap_vss [expr {$core_x0 + 2.7}]
+# cross them (the pattern of the grid's strap settings). The ring is moved by
+# the fewest sites that put a whole strap of each net over the rows of every
+# channel, or pdngen leaves them unconnected.
+source [file join [file dirname [info script]] grid.tcl]
+set strap_first [expr {$core_x0 + $strap_offset}]
 set channel_edges [list -$pin_channel $sram_width [expr {2 * $sram_width + $pin_channel}] \
   [expr {3 * $sram_width + 2 * $pin_channel}]]
 proc channels_supplied {ring_x0} {
-  global strap_vss channel_edges pin_channel halo
+  global strap_first strap_pitch strap_width channel_edges pin_channel halo
   foreach edge $channel_edges {
-    set low [expr {$ring_x0 + $edge + $halo + 0.5}]
-    set high [expr {$ring_x0 + $edge + $pin_channel - $halo - 0.5}]
-    foreach centre [list $strap_vss [expr {$strap_vss + 5.4}]] {
-      set first [expr {$centre + 10.8 * ceil(($low - $centre) / 10.8)}]
+    set low [expr {$ring_x0 + $edge + $halo + $strap_width / 2.0}]
+    set high [expr {$ring_x0 + $edge + $pin_channel - $halo - $strap_width / 2.0}]
+    foreach centre [list $strap_first [expr {$strap_first + $strap_pitch / 2.0}]] {
+      set first [expr {$centre + $strap_pitch * ceil(($low - $centre) / $strap_pitch)}]
       if {$first > $high} {
         return 0
       }
@@ -124,7 +125,7 @@ proc channels_supplied {ring_x0} {
 set shift 0
 while {![channels_supplied [expr {$ring_x0 + $shift * $site}]]} {
   set shift [expr {$shift > 0 ? -$shift : 1 - $shift}]
-  if {abs($shift) * $site > 10.8} {
+  if {abs($shift) * $site > $strap_pitch} {
     error "no ring position puts a strap of each net over every channel"
   }
 }

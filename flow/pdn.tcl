@@ -1,5 +1,6 @@
 set_thread_count 4
 source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] grid.tcl]
 set flow_dir $::env(FLOW_DIR)
 
 read_db $flow_dir/floorplan.odb
@@ -21,7 +22,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.0 -spacing 4.4 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.12 0.12} -max_columns 1
 
@@ -30,7 +32,8 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.12 0.12} -max_columns 1
 # in the core grid pdngen takes every rail between two M8 straps for an
 # unconnected channel (PDN-0179).
 define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe -grid mesh -layer M8 -width 1.0 -spacing 4.4 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid mesh -layer M8 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.12 0.12}
 
 # sram supply pins (M4) to the M9 straps that cross them
