@@ -37,7 +37,14 @@ estimate_parasitics -placement
 
 # signals on M2 to M7, clocks from M4, M8 and M9 kept for the grid
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Capacity held back per layer. With 0.25 on every layer, run 7's global
+# route used M2 at 34%, M3 at 27%, M5 at 9% and M7 at 2%, and 20,600 of the
+# 33,277 violations after the router's first iteration were on M2 (10,149
+# end-of-line keep-out). M2 and M3 give up more, so that long wires go up to
+# the nearly empty M4 to M7 and the cells' pins keep room on M2.
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # global route
 # Overflow stops the stage here, ahead of detailed routing.
