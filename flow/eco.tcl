@@ -45,7 +45,10 @@ set line [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew and %d capac
   $setup $hold $slews $caps]
 puts $report $line
 puts $line
-if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
+# ECO_FORCE=1 runs the repair path on a clean database too, as in a trial of
+# the stage on a routed window
+set force [expr {[info exists ::env(ECO_FORCE)] && $::env(ECO_FORCE) eq "1"}]
+if {!$force && $setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
   puts $report "eco: nothing to mend, database unchanged"
   close $report
   write_db $flow_dir/eco.odb

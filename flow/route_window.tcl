@@ -72,3 +72,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -allow_congestion
 detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 1 -verbose 1
+
+# the routed window, for trials of the later stages on a small database
+write_db $out_dir/route.odb

@@ -40,11 +40,14 @@ run 6      RTL         clock tree        -6.9      -0.05      +3.0     n/a      
                        (stopped in its                                           after the
                        second                                                    first
                        iteration)                                                iteration
-run 7      RTL         placement         0.0       0          -7.7     n/a       n/a         n/a        ``run6.rst``
-           4601a0c,    (clock tree                            (FF,
-           flow        stopped by the                         ideal)
-           2a57476     end of the
-                       session)
+run 7      RTL         clock tree        -6.9      -0.05      +3.0     n/a       n/a         21,718     ``run7.rst``
+           4601a0c,                                           (FF)                           um2, 52%
+           flow        global route      -53.3     -42.8      -27.0    0         n/a
+           2a57476,    (no repair)                            (FF)
+           5d7357b     detailed route    n/a       n/a        n/a      n/a       33,277
+           from the    (stopped in its                                           after the
+           tree        second                                                    first
+                       iteration)                                                iteration
 =========  ==========  ================  ========  =========  =======  ========  ==========  =========  ============================
 
 Timing is at SS in ``func`` with 5% derates and 27 ps uncertainty, with
