@@ -4,8 +4,10 @@ source [file join [file dirname [info script]] bands.tcl]
 set flow_dir $::env(FLOW_DIR)
 
 # Timing ECO on the routed database
-# Extracted parasitics decide whether anything is left to mend. With no setup,
-# hold, slew or capacitance miss the database passes through unchanged.
+# Extracted parasitics (eco_in.spef, written by flow/extract.tcl in a session
+# of its own, since extraction drops the router's patches from the database
+# in memory) decide whether anything is left to mend. With no setup, hold,
+# slew or capacitance miss the database is copied through unchanged.
 # Otherwise repair runs on the extracted parasitics, only new and resized
 # cells move, the nets whose pins changed lose their wires and are routed
 # again, and the router must end clean, as in the routing stage.
@@ -19,12 +21,17 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-proc extract_and_read {flow_dir name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $flow_dir/$name.spef
-  read_spef -corner slow $flow_dir/$name.spef
-  read_spef -corner fast $flow_dir/$name.spef
+proc read_both {spef} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+# a slack in ps, or "none" where no path is timed
+proc slack_text {value} {
+  if {abs($value) > 1e20} {
+    return none
+  }
+  return [format "%.1f ps" $value]
 }
 
 # worst setup with scan_en at 0, worst hold with it at 0 and free, in ps
@@ -39,10 +46,10 @@ proc slacks {} {
 }
 
 set report [open $flow_dir/eco.rpt w]
-extract_and_read $flow_dir eco_in
+read_both $flow_dir/eco_in.spef
 lassign [slacks] setup hold slews caps
-set line [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses (extracted)" \
-  $setup $hold $slews $caps]
+set line [format "eco: before, setup %s, hold %s, %d slew and %d capacitance misses (extracted)" \
+  [slack_text $setup] [slack_text $hold] $slews $caps]
 puts $report $line
 puts $line
 # ECO_FORCE=1 runs the repair path on a clean database too, as in a trial of
@@ -51,7 +58,7 @@ set force [expr {[info exists ::env(ECO_FORCE)] && $::env(ECO_FORCE) eq "1"}]
 if {!$force && $setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
   puts $report "eco: nothing to mend, database unchanged"
   close $report
-  write_db $flow_dir/eco.odb
+  file copy -force $flow_dir/route.odb $flow_dir/eco.odb
   exit
 }
 
@@ -228,23 +235,34 @@ foreach {line found} [regexp -all -inline {Post-route verification found (\d+)} 
   set markers [expr {max($markers, $found)}]
 }
 
+# The database is written ahead of extraction, which drops the router's
+# patches; with STRICT_ROUTE=1 and violations left it is eco_failed.odb.
+set strict [expr {[info exists ::env(STRICT_ROUTE)] && $::env(STRICT_ROUTE) eq "1"}]
+if {$markers > 0 && $strict} {
+  write_db $flow_dir/eco_failed.odb
+} else {
+  write_db $flow_dir/eco.odb
+}
+
 # timing after the round, extracted again
-extract_and_read $flow_dir eco_out
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/eco_out.spef
+read_both $flow_dir/eco_out.spef
 lassign [slacks] setup hold slews caps
-set line [format "eco: after, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses (extracted), %d routing violations" \
-  $setup $hold $slews $caps $markers]
+set line [format "eco: after, setup %s, hold %s, %d slew and %d capacitance misses (extracted), %d routing violations" \
+  [slack_text $setup] [slack_text $hold] $slews $caps $markers]
 puts $report $line
 puts $line
 # as in the routing stage, violations stop the flow only with STRICT_ROUTE=1;
 # otherwise sign-off's routing check lists them
 if {$markers > 0} {
-  if {[info exists ::env(STRICT_ROUTE)] && $::env(STRICT_ROUTE) eq "1"} {
+  if {$strict} {
     close $report
-    write_db $flow_dir/eco_failed.odb
+    file delete -force $flow_dir/eco.odb
     error "routing violations left after the ECO, see $drc_report"
   }
   puts $report "eco: violations carried on (STRICT_ROUTE is not 1); not a clean route"
   puts "eco: WARNING routing violations carried on to the GDS; not a clean route"
 }
 close $report
-write_db $flow_dir/eco.odb
