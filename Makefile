@@ -193,10 +193,14 @@ picture: $(FLOW_DIR)/place.odb
 	PICTURE_DB=$(FLOW_DIR)/place.odb PICTURE_BOXES=$(FLOW_DIR)/boxes.txt $(OPENROAD) flow/picture_dump.tcl
 	python3 flow/picture.py $(FLOW_DIR)/boxes.txt $(FLOW_DIR)/place.png
 
-# layout picture of the streamed GDS, all layers (Python with the klayout module)
+# layout picture of the streamed GDS (Python with the klayout module): the
+# signal metals M2 to M7 and their vias, in the platform's colours; the rails,
+# straps and fill would cover them
 PYTHON_EXE ?= python3
+PICTURE_LAYERS ?= 20/0 25/0 30/0 35/0 40/0 45/0 50/0 55/0 60/0 65/0 70/0
 gds-picture:
-	$(PYTHON_EXE) flow/gds_picture.py $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png 2400
+	$(PYTHON_EXE) flow/gds_picture.py $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png --width 2400 \
+	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --only $(PICTURE_LAYERS)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
