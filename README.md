@@ -18,12 +18,16 @@ bands on each side (blue) with their slice registers in columns (red).*
 ## Status
 
 Not signed off. The RTL, reference model and bench are complete at full size,
-and the RTL is frozen. The flow from synthesis to GDS is written. Its first
-full pass (run 6, `runs/run6.rst`) went through the clock tree and global
-routing and was stopped in detailed routing, so no routed database, GDS or
-full sign-off run exists yet. The cause of the slow routing was found and
-fixed in the power grid (commit 2a57476), and run 7 was started on that flow
-and stopped in its clock tree stage.
+and the RTL is frozen. The flow from synthesis to GDS is written, but no run
+has yet finished detailed routing, so there is no routed database, GDS or
+full sign-off run. Runs 6 and 7 (`runs/run6.rst`, `runs/run7.rst`) were
+stopped in detailed routing: 52,934 and then 33,277 violations after the
+router's first iteration of about an hour, 62% of run 7's on M2. Run 8
+(`runs/run8.rst`, flow of commit 72f62f4) has a denser supply grid, which
+brings the flow's own drop estimate from 6.7% to 2.0%, and global routing
+that holds back more of M2 and M3; it reached global routing with no
+overflow and was started in detailed routing (`runs/runs.rst` says how far
+it got).
 
 RTL freeze: the RTL of commit 4601a0c, unchanged since, is frozen, with the
 outline of commit 2a57476: die 262.116 x 165.24 um (43,312 um2), core
@@ -43,43 +47,49 @@ Closed so far:
   of 16, coverage 3 of 3, 4.745 taps per cycle); mutants 29 of 30 and 19 of
   20 in control logic at commit a989a2b. CI runs lock, design, bench,
   coverage and mutants.
-- Placement: WNS 0.0 ps, TNS 0 at SS with ideal clocks (runs 3 and 6); the
+- Placement: WNS 0.0 ps or better, TNS 0 at SS with ideal clocks (runs 3, 6
+  and 8; +0.3 ps in run 8); the
   lane slice registers are in their bands and in bit order; the floorplan and
   scan target check and the slice report are each seen to fail on a spoiled
   input; `signoff run --early` passes on the globally placed database.
 - Scan: 16 chains of 1,090 to 1,091 flops with one lockup latch, stitched by
   placement; the shift simulation (`make scan-shift`) passes every chain and
   fails on a broken link. CI runs it.
-- Clock tree (run 6): `cfg_clk` within 11 ps of `clk`'s mean arrival at SS,
-  setup -6.9 ps and TNS -0.05 ns after repair, hold +3.0 ps at FF.
-- Global routing (run 6): no overflow at 22.2% usage.
+- Clock tree (run 8): `cfg_clk` within 1 ps of `clk`'s mean arrival at SS,
+  setup -10.4 ps and TNS -0.025 ns after repair (ten endpoints), hold +7.1 ps
+  at FF, 4,946 hold buffers.
+- Global routing (run 8): no overflow at 22.4% usage.
 - Own checks for what sign-off does not measure (`checks.mk`): four-state
   simulation after reset (RTL and netlists), lane slice report, SLVT share,
   idle against sustained power; each is seen to fail on a spoiled input.
 
 Open:
 - Detailed routing, the timing ECO, fill, GDS, power, IR drop, DRC, LVS and
-  the sign-off timing in both modes have no complete run. In run 6 detailed
-  routing left 52,934 violations after its first iteration (69 minutes on 12
-  threads); a 40 um window showed 72% of the violations left after two
-  iterations against the grid's via stacks, and 131 instead of 477 with
-  one-cut stacks. The drop of that grid has no sign-off figure; the flow's
-  own estimate (`make ir-estimate`) gives a worst drop of 6.7% on VDD with
-  one-cut stacks and 7.5% with the old ones, both over the 3% limit, so the
-  weak point is shared and not yet located.
-- On global-route parasitics run 6 read setup -75.6 ps (TNS -63.6 ns) and
-  hold -42.8 ps, with 92 slew misses up to 442 ps against 320 ps. Repair on
-  those parasitics made no progress in 14 minutes, so the global routing
-  stage repairs nothing and the ECO stage after detailed routing
-  (`flow/eco.tcl`) repairs slew, capacitance, setup and hold on extracted
-  parasitics. That stage has not run on a routed database; a trial of its
-  repair on the clock tree database mended 670 hold and 721 setup endpoints
-  in 18 minutes.
+  the sign-off timing in both modes have no complete run. The router's first
+  iteration takes about an hour on 12 threads at this size; runs 6 and 7
+  left 52,934 and 33,277 violations after it and were stopped in the second.
+  Run 8's changes against that (a denser grid, more of M2 and M3 held back
+  in global routing) have been judged at global routing only.
+- On global-route parasitics run 8 reads setup -100.3 ps (TNS -71.1 ns) and
+  hold -43.5 ps, with 15 slew misses up to 418 ps against 320 ps. The global
+  routing stage repairs nothing; the ECO stage after detailed routing
+  (`flow/extract.tcl`, then `flow/eco.tcl`) repairs slew, capacitance, setup
+  and hold on extracted parasitics. It has run only on a routed 40 um window,
+  with no timing to mend there, so its repair path was forced and 30 cells
+  resized by hand; that trial found that extraction in the same session
+  drops the router's patches, so that the router then stopped on broken nets
+  (DRT-0206), and extraction now runs in a session of its own.
+- The drop: no sign-off figure. The flow's own estimate (`make ir-estimate`,
+  FF, default activity) reads 2.04% worst on VDD on run 8's placement; run
+  7's grid read 6.7%, on dense rail rows between stacks 10.8 um apart
+  (`runs/grid_trial.rst`).
 - The root gates' enable path (`u_clock_ctl.gate_open_reg` to
   `u_gate_sum.u_icg/ENA`) was -5.3 ps after the tree in run 6; its register
-  is clocked at the end of the tree and the gate at its root.
-- Hold repair after the tree inserts about 5,400 buffers, most of them on scan
-  links between flops of different leaf clocks.
+  is clocked at the end of the tree and the gate at its root. In run 8 it is
+  not among the ten worst paths after the tree, but it has not been closed
+  by design.
+- Hold repair after the tree inserts about 5,000 buffers (4,946 in run 8),
+  most of them on scan links between flops of different leaf clocks.
 - The frozen outline's own check (the stage stops when the netlist takes over
   52% of the core) has not been seen to fail.
 - Mutants that survive: two, and neither can change a port. Bit 13 of the
@@ -108,17 +118,17 @@ Open:
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.125 GHz at SS with OCV | WNS 0.0 ps, TNS 0 after placement (ideal clocks); WNS -6.9 ps, TNS -0.05 ns after the clock tree; -75.6 ps on global-route parasitics, left to the ECO | run 6, RTL 4601a0c, flow d262c3e |
-| AXI4-Lite clock | 562.5 MHz, synchronous | timed together with `clk`; `cfg_clk` mean arrival within 11 ps of `clk`'s after the tree | run 6 |
+| core clock | 1.125 GHz at SS with OCV | WNS +0.3 ps, TNS 0 after placement (ideal clocks); WNS -10.4 ps, TNS -0.025 ns after the clock tree; -100.3 ps on global-route parasitics, left to the ECO | run 8, RTL 4601a0c, flow 72f62f4 |
+| AXI4-Lite clock | 562.5 MHz, synchronous | timed together with `clk`; `cfg_clk` mean arrival within 1 ps of `clk`'s after the tree | run 8 |
 | throughput | 0.65 taps per lane-cycle (5.2 at 8 lanes) | 4.745 taps per cycle at 6 lanes, 0.79 per lane | bench `+test=workload`, 2a57476 |
-| size | about 50,000 instances | 87,781 cells after synthesis; 21,718 um2 of cells (52%) after the clock tree | run 6 |
+| size | about 50,000 instances | 87,781 cells after synthesis; 21,669 um2 of cells (52%) after the clock tree | runs 6 and 8 |
 | outline | 1.6:1, long side east-west, 48% | frozen core 257.796 x 160.92 um, 1.602:1, 48.0% at the floorplan | run 6, commit 2a57476 |
 | pins | echo west, output east, AXI4-Lite and pulse south | 251 pins on their edges | run 6 |
 | SLVT share | at most 25% of cells | 0.81% after the clock tree | run 5, RTL ad7c8cf |
-| routing layers | signals M1 to M7, M8 and M9 power | set M2 to M7; global routing with no overflow (22.2% usage); detailed routing stopped in its second iteration | run 6 |
+| routing layers | signals M1 to M7, M8 and M9 power | set M2 to M7; global routing with no overflow (22.4% usage); no run has finished detailed routing | run 8 |
 | lane registers | in their bands, ordered by bit | 3,024 registers in band and in bit order after placement | run 3, 46ed83f |
-| hold at FF | met | +3.0 ps after the clock tree (placement parasitics); -42.8 ps on global-route parasitics, left to the ECO | run 6 |
-| static IR drop | 3% per rail | no sign-off figure; the flow's own estimate gives 6.7% worst on VDD (FF libraries, default activity) | run 7 placement, `make ir-estimate` |
+| hold at FF | met | +7.1 ps after the clock tree (placement parasitics); -43.5 ps on global-route parasitics, left to the ECO | run 8 |
+| static IR drop | 3% per rail | no sign-off figure; the flow's own estimate gives 2.04% worst on VDD (FF libraries, default activity; 6.7% with run 7's grid) | run 8 placement, `make ir-estimate` |
 | idle power | 15% of the sustained figure | 1.5% on a placed database without a clock tree (estimate, not the final figure) | own check on the working tree of run 4's RTL |
 | scan | 16 balanced chains | 16 chains of 1,090 to 1,091 flops, one lockup latch | run 6; shift simulation in CI |
 
@@ -128,10 +138,11 @@ Open:
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement and scan stitching, `signoff run --early` on the globally placed database, the floorplan, scan and lane-slice checks with their spoiled-input tests, the scan shift simulation, and the own checks that need no routed database |
 | `make place` | synthesis, scan-flop swap, floorplan, power grid, global placement and placement into `build/flow/` (`FLOW_DIR` to change it, `LANES` 6 by default) |
-| `make gds` | the stages after placement: `stitch`, `cts`, `groute`, `route`, `eco` (timing ECO on the routed database), `fill`, `final` and the GDS (routing on `ROUTE_THREADS`, 12 by default) |
+| `make gds` | the stages after placement: `stitch`, `cts`, `groute`, `route`, `eco` (timing ECO on the routed database), `fill`, `final` and the GDS (routing on `ROUTE_THREADS`, 12 by default; routing violations are carried on to the GDS, where sign-off's routing check lists them, unless `STRICT_ROUTE=1`) |
 | `make signoff` | everything to the GDS, then `signoff run signoff/grumium_bf.toml` on `FLOW_DIR`'s files (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the own checks and the hand-off views |
-| `make ir-estimate` | the flow's own estimate of the supply drop on `IR_DB` (the placed database by default), a guide between runs |
-| `make route-window` | a routing trial on a window of the globally routed database (`WINDOW`, `GRID_COLUMNS`), with its violations counted by type, layer and supply net |
+| `make ir-estimate` | the flow's own estimate of the supply drop on `IR_DB` (the placed database by default), with voltage files in `IR_OUT`, a guide between runs |
+| `make route-window` | a routing trial on a window of the globally routed database (`WINDOW`, `GRID_COLUMNS`, `GRID_PITCH`, `GRID_WIDTH`), with its violations counted by type, layer and supply net |
+| `make gds-picture` | the layout picture of the streamed GDS, every layer |
 | `make scan-shift` | the shift simulation through every chain, and once with a link broken |
 | `make own_checks`, `make views` | the own checks on the final database, and the hand-off views (abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC) |
 | `make picture` | the layout picture of the placed database |
