@@ -73,5 +73,38 @@ timing ECO after detailed routing, which repairs on extracted parasitics.
 Detailed routing
 ----------------
 
-Started after global routing; see the table in ``runs.rst`` for how far it
-got in this session.
+Pin access took 10 minutes, the first iteration 73 minutes on 12 threads (up
+to 37 GB), and left 37,644 violations, more than run 7's 33,277:
+
+.. code-block:: text
+
+   Viol/Layer     M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing  0      0      0      1      0      0      0      1      0      0      0      0
+   CutSpcTbl       0      0      0      0    455      0    356      0     77      0     54      0
+   EOL             0   1088      0    123      0    347      0     52      0     33      0     11
+   Metal Spacing 195    493      0    310      0   1173      0    468      0   8186      0     70
+   Recheck        10   4769      0   3323      0   1015      0    208      0    129      0      3
+   Short           0   1232     28    456     27    769     48    229     23    672      4     25
+   eolKeepOut      0   7953      0    544      0   1900      0    351      0    365      0     68
+
+M2 fell from 20,619 to 15,535 (eolKeepOut 10,149 to 7,953), as the
+global-route adjustments meant it to. M6 rose from 2,393 to 9,385, 8,186 of
+them metal spacing (run 7: 1,965), and M4 from 2,884 to 5,204. Both are
+horizontal layers that long wires now take more often, and both carry a
+landing pad of every one-cut stack, which with straps every 2.7 um for each
+net stand 1.35 um apart along every rail row. The 40 um window had shown no
+such cost because its wires are short. The router wrote no per-iteration
+report (``-drc_report_iter_step 1`` left no file after the first
+iteration), so whether the M6 markers touch the supply net is not known.
+
+The run was stopped after the first iteration, since the rest could not end
+before the session's landing.
+
+What this leaves for the next run
+---------------------------------
+
+The dense straps cut the estimated drop to 2.0% but cost M4 and M6 routing.
+The stacks' M4 and M6 pads sit at the rail rows, which do not fall on those
+layers' tracks, so each pad can block two tracks. Where the straps stand and
+how often the rails are joined to them has to be judged on a full-size global
+and detailed route, not on a window.

@@ -48,8 +48,24 @@ run 7      RTL         clock tree        -6.9      -0.05      +3.0     n/a      
            from the    (stopped in its                                           after the
            tree        second                                                    first
                        iteration)                                                iteration
+run 8      RTL         placement         +0.3      0          -7.5     n/a       n/a         20,352     ``run8.rst``
+           4601a0c,                                           (FF,                           um2, 49%
+           flow                                               ideal)
+           72f62f4     clock tree        -10.4     -0.025     +7.1     n/a       n/a         21,669
+                                                              (FF)                           um2, 52%
+                       global route      -100.3    -71.1      -43.5    0         n/a
+                       (no repair)                            (FF)
+                       detailed route    n/a       n/a        n/a      n/a       37,644
+                       (stopped after                                            after the
+                       its first                                                 first
+                       iteration)                                                iteration
 =========  ==========  ================  ========  =========  =======  ========  ==========  =========  ============================
 
 Timing is at SS in ``func`` with 5% derates and 27 ps uncertainty, with
 ideal clocks up to placement and propagated clocks from the clock tree on;
 hold is at FF.
+
+Trials that decided a change without a full run: ``grid_trial.rst`` (the
+supply straps' pitch against the flow's own drop estimate and a routing
+window) and ``backend_trial.rst`` (the ECO, fill, final and GDS stages on a
+routed window).

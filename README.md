@@ -25,9 +25,10 @@ stopped in detailed routing: 52,934 and then 33,277 violations after the
 router's first iteration of about an hour, 62% of run 7's on M2. Run 8
 (`runs/run8.rst`, flow of commit 72f62f4) has a denser supply grid, which
 brings the flow's own drop estimate from 6.7% to 2.0%, and global routing
-that holds back more of M2 and M3; it reached global routing with no
-overflow and was started in detailed routing (`runs/runs.rst` says how far
-it got).
+that holds back more of M2 and M3. It reached global routing with no
+overflow, and its first routing iteration (73 minutes) left 37,644
+violations: fewer on M2, but 9,385 on M6 and 5,204 on M4, the horizontal
+layers that carry a pad of every grid stack. It was stopped there.
 
 RTL freeze: the RTL of commit 4601a0c, unchanged since, is frozen, with the
 outline of commit 2a57476: die 262.116 x 165.24 um (43,312 um2), core
@@ -68,8 +69,11 @@ Open:
   the sign-off timing in both modes have no complete run. The router's first
   iteration takes about an hour on 12 threads at this size; runs 6 and 7
   left 52,934 and 33,277 violations after it and were stopped in the second.
-  Run 8's changes against that (a denser grid, more of M2 and M3 held back
-  in global routing) have been judged at global routing only.
+  Run 8's changes (a denser grid, more of M2 and M3 held back in global
+  routing) moved the violations from M2 to M4 and M6 and left 37,644; the
+  grid's stacks against routing on M4 and M6 are the next thing to settle.
+  The router's report after each iteration (`-drc_report_iter_step 1`) was
+  not written in runs 7 and 8, so the markers' nets are not known.
 - On global-route parasitics run 8 reads setup -100.3 ps (TNS -71.1 ns) and
   hold -43.5 ps, with 15 slew misses up to 418 ps against 320 ps. The global
   routing stage repairs nothing; the ECO stage after detailed routing
@@ -125,7 +129,7 @@ Open:
 | outline | 1.6:1, long side east-west, 48% | frozen core 257.796 x 160.92 um, 1.602:1, 48.0% at the floorplan | run 6, commit 2a57476 |
 | pins | echo west, output east, AXI4-Lite and pulse south | 251 pins on their edges | run 6 |
 | SLVT share | at most 25% of cells | 0.81% after the clock tree | run 5, RTL ad7c8cf |
-| routing layers | signals M1 to M7, M8 and M9 power | set M2 to M7; global routing with no overflow (22.4% usage); no run has finished detailed routing | run 8 |
+| routing layers | signals M1 to M7, M8 and M9 power | set M2 to M7; global routing with no overflow (22.4% usage); detailed routing stopped after its first iteration at 37,644 violations; no run has finished it | run 8 |
 | lane registers | in their bands, ordered by bit | 3,024 registers in band and in bit order after placement | run 3, 46ed83f |
 | hold at FF | met | +7.1 ps after the clock tree (placement parasitics); -43.5 ps on global-route parasitics, left to the ECO | run 8 |
 | static IR drop | 3% per rail | no sign-off figure; the flow's own estimate gives 2.04% worst on VDD (FF libraries, default activity; 6.7% with run 7's grid) | run 8 placement, `make ir-estimate` |
