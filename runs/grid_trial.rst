@@ -53,7 +53,10 @@ worse in the window; the whole block has not been routed with it.
 Decision
 --------
 
-The next full pass uses 0.6 um straps every 2.7 um (flow/grid.tcl on the
-branch that follows run 7), set in one file that the floorplan also reads,
-so that the SRAM ring's channels stay under straps of both nets. Run 7
-itself keeps the 10.8 um grid, so its sign-off drop is expected to miss.
+Run 8 uses 0.6 um straps every 2.7 um (``flow/grid.tcl``, commit 25f5560),
+set in one file that the floorplan also reads, so that the SRAM ring's
+channels stay under straps of both nets. On run 8's own placement the
+estimate reads 2.04% on VDD and 2.02% on VSS. At full size the window's
+verdict on routing did not hold: run 8's first routing iteration left 9,385
+violations on M6 and 5,204 on M4 against run 7's 2,393 and 2,884
+(``run8.rst``), where long wires meet the stacks' pads.
