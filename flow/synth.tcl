@@ -28,7 +28,36 @@ hierarchy -check -top grumium_bf
 # Units stay separate modules until after mapping, and are flattened before the
 # netlist is written, so that every cell keeps the instance path of its unit.
 # The -hieropt passes still carry constants and unread outputs across ports.
-synth -top grumium_bf -hieropt -booth -noabc -extra-map +/choices/kogge-stone.v
+set synth_args [list -top grumium_bf -hieropt -booth -noabc -extra-map +/choices/kogge-stone.v]
+synth {*}$synth_args -run :coarse
+
+# coarse steps as synth runs them, with the unpacked arrays mapped to
+# registers word by word (prefixed, since Tcl has its own proc)
+# synth's own memory step lets memory_share and opt_mem_widen pack two
+# pipeline words into one wide word, and the registers then come out named by
+# the packed word: run 9's lane_tx_q[1][0..41] held the RTL's lane_tx_q[2]
+# and lane_tx_q[3], and sign-off's rtl check paired them by name with the
+# RTL's lane_tx_q[1] and failed 2,652 of 17,269 registers. Unwidened, each
+# register keeps the RTL's word and bit, lane_tx_q[6][19] included.
+yosys proc
+yosys check
+yosys opt_expr
+yosys opt_clean
+yosys check
+yosys opt -nodffe -nosdff
+yosys fsm
+yosys opt -hier
+yosys wreduce
+yosys peepopt
+yosys opt_clean
+yosys booth
+yosys alumacc
+yosys share
+yosys opt -hier
+yosys memory -nowiden
+yosys opt_clean
+
+synth {*}$synth_args -run fine:
 
 # register-level clock gates
 # A gate sees its clock up to 250 ps before the registers below it do, so an
