@@ -3,6 +3,7 @@ DESIGN_JSON ?= design.json
 SDC ?= constraints/func.sdc
 FLOW_DIR ?= build/flow
 ROUTE_THREADS ?= 12
+GROUTE_ROUNDS ?= 2
 # the detailed router's last iteration in the routing stage, counted from 0
 # as its -droute_end_iter counts: 1 runs two iterations (see flow/route.tcl)
 ROUTE_ITERS ?= 1
@@ -14,7 +15,7 @@ ECO_ROUTE ?= 0
 RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
 RTL_INCLUDE := $(shell jq -r '.inc // [] | .[]' $(DESIGN_JSON))
 
-export LANES SDC FLOW_DIR ROUTE_THREADS ROUTE_ITERS ECO_ROUTE
+export LANES SDC FLOW_DIR ROUTE_THREADS ROUTE_ITERS ECO_ROUTE GROUTE_ROUNDS
 export RTL_FILES RTL_INCLUDE
 
 STAMPS = $(FLOW_DIR)/stamps
@@ -56,7 +57,7 @@ GPLACE_INPUTS = $(FLOW_DIR)/pdn.odb $(SDC) flow/gplace.tcl flow/slice_place.tcl 
 PLACE_INPUTS = $(FLOW_DIR)/gplace.odb $(SDC) flow/place.tcl flow/rc.tcl flow/liberty.tcl flow/platform.tcl
 STITCH_INPUTS = $(FLOW_DIR)/place.odb flow/scan_stitch.tcl flow/bands.tcl flow/platform.tcl
 CTS_INPUTS = $(FLOW_DIR)/stitch.odb $(SDC) flow/cts.tcl flow/bands.tcl flow/sram_clock.tcl flow/rc.tcl flow/liberty.tcl flow/platform.tcl
-GROUTE_INPUTS = $(FLOW_DIR)/cts.odb $(SDC) flow/groute.tcl flow/bands.tcl flow/rc.tcl flow/liberty.tcl flow/platform.tcl
+GROUTE_INPUTS = $(FLOW_DIR)/cts.odb $(SDC) flow/groute.tcl flow/groute_common.tcl flow/groute_repair.tcl flow/bands.tcl flow/rc.tcl flow/liberty.tcl flow/platform.tcl
 ROUTE_INPUTS = $(FLOW_DIR)/groute.odb flow/route.tcl flow/platform.tcl
 ECO_INPUTS = $(FLOW_DIR)/route.odb $(SDC) flow/eco.tcl flow/eco_apply.tcl flow/extract.tcl flow/bands.tcl flow/rc.tcl flow/liberty.tcl flow/platform.tcl
 FILL_INPUTS = $(FLOW_DIR)/eco.odb flow/fill.tcl flow/platform.tcl
@@ -89,7 +90,7 @@ $(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
 	$(call stamp,$(CTS_INPUTS))
 
 $(STAMPS)/groute.sha: $(GROUTE_INPUTS) FORCE
-	$(call stamp,$(GROUTE_INPUTS),ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call stamp,$(GROUTE_INPUTS),ROUTE_THREADS=$(ROUTE_THREADS) GROUTE_ROUNDS=$(GROUTE_ROUNDS))
 
 $(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS),ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ITERS=$(ROUTE_ITERS))
@@ -132,9 +133,15 @@ $(FLOW_DIR)/stitch.odb: $(STAMPS)/stitch.sha
 $(FLOW_DIR)/cts.odb: $(STAMPS)/cts.sha
 	$(TIME) $(FLOW_DIR)/cts.time $(OPENROAD) -log $(FLOW_DIR)/cts.log flow/cts.tcl
 
-# global route onwards on ROUTE_THREADS threads
+# global route onwards on ROUTE_THREADS threads; the groute stage routes
+# globally, then GROUTE_ROUNDS times repairs on that estimate and routes
+# globally again
 $(FLOW_DIR)/groute.odb: $(STAMPS)/groute.sha
-	$(TIME) $(FLOW_DIR)/groute.time $(OPENROAD) -log $(FLOW_DIR)/groute.log flow/groute.tcl
+	$(TIME) $(FLOW_DIR)/groute_first.time $(OPENROAD) -log $(FLOW_DIR)/groute_first.log flow/groute.tcl
+	in=groute_first; for round in $$(seq 1 $(GROUTE_ROUNDS)); do \
+	  out=groute_round$$round; [ $$round = $(GROUTE_ROUNDS) ] && out=groute; \
+	  GROUTE_REPAIR_IN=$$in GROUTE_REPAIR_OUT=$$out $(TIME) $(FLOW_DIR)/$$out.time \
+	    $(OPENROAD) -log $(FLOW_DIR)/$$out.log flow/groute_repair.tcl || exit 1; in=$$out; done
 
 $(FLOW_DIR)/route.odb: $(STAMPS)/route.sha
 	$(TIME) $(FLOW_DIR)/route.time $(OPENROAD) -log $(FLOW_DIR)/route.log flow/route.tcl

@@ -1,0 +1,75 @@
+set_thread_count $::env(ROUTE_THREADS)
+source [file join [file dirname [info script]] liberty.tcl]
+source [file join [file dirname [info script]] bands.tcl]
+source [file join [file dirname [info script]] groute_common.tcl]
+set flow_dir $::env(FLOW_DIR)
+
+# Repair on the first global route's parasitics, then global routing again
+# Run 9 was repaired on placement estimates only, after the tree: its worst
+# setup path read -10.4 ps there and -100.3 ps on global-route parasitics
+# (-98.7 ps extracted after detailed routing), and its worst hold, the
+# shift input scan_in[9] into its chain's first flop, +3.7 ps and -43.5 ps
+# at FF (-37.7 ps extracted). On that path the estimate from placement
+# gave the clock 26 ps less latency at the flop and the wire from the port
+# buffer 21 ps more delay than the global route. So setup, hold, slew and
+# capacitance are repaired here on the global router's estimate (read back
+# from SPEF: nets that a repair changes are estimated from placement), the
+# moved and new cells are legalised, and the block is routed globally again
+# for the detailed router.
+
+set round_in $::env(GROUTE_REPAIR_IN)
+set round_out $::env(GROUTE_REPAIR_OUT)
+read_db $flow_dir/$round_in.odb
+set block [ord::get_db_block]
+set_dont_use $dont_use
+source [file join [file dirname [info script]] rc.tcl]
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+groute_layers
+
+# estimate_parasitics writes one file per corner when more than one is
+# defined; each corner reads its own. Read back, the SPEF reads 15 ps better
+# than the same global route in session on run 9's worst path (each net's
+# capacitance about 3% lower). A net whose driver or load a repair changes
+# loses its parasitics (EST-0027: wire load models, of which the kit has
+# none), so the repair believes more than it gains: on run 9's tree it
+# reached +0.9 ps where the next global route read -69.6 ps. Each round
+# therefore routes globally again and writes the estimate for the next.
+foreach corner {slow fast} {
+  set spef $flow_dir/${round_in}_$corner.spef
+  if {![file exists $spef]} {
+    error "groute repair: $spef is missing"
+  }
+  read_spef -corner $corner $spef
+}
+
+puts "groute repair: before, from $round_in"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -min -digits 1
+set_case_analysis 0 [get_ports scan_en]
+
+# repair, with scan_en free for slew and hold as after the tree
+# The margins are those of the repair after the tree. Run 9's extraction
+# after detailed routing read 1.6 ps (setup) and 5.8 ps (hold) better than
+# its global route on the same worst paths.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 10
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+join_bands $block grepair
+detailed_placement -max_displacement {2000 400}
+check_placement -verbose
+
+# global route again, on the repaired placement
+global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing -spef_file $flow_dir/$round_out.spef
+groute_report $flow_dir/$round_out.rpt
+write_db $flow_dir/$round_out.odb
