@@ -143,27 +143,32 @@ the centre and the weight SRAM at the south-west, under their wiring.*
 Sign-off
 --------
 
-The sign-off command ran on the final database of the fourth ECO pass
-(``-j 8``, with the own checks and the views beside it). At the commit that
-records this run it had printed (times left out):
+The first sign-off run on the final database of the fourth ECO pass was
+stopped when its session ended, before routing, ir, clocks and the rest had
+printed. It was run again on the same files (``signoff run
+signoff/grumium_bf.toml -D flow=build/flow -j 8 --record``, the sign-off
+half of ``make signoff``, since the routing stage's stamp had changed with
+its comment), with the own checks and the views beside it. It took about
+90 minutes and printed (times left out; each open item carries its row of
+``signoff/pending``):
 
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed
    PASS  size         2 of 2 items passed
-   PASS  design       14 of 14 items passed
    PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
    N/A   antenna      the kit has no antenna rules
    PASS  bench        16 of 16 items passed
    PASS  placement    4 of 4 items passed
-   PASS  coverage     3 of 3 items passed
    PASS  crossings    2 of 2 items passed
+   PASS  coverage     3 of 3 items passed
    PASS  grid         7 of 7 items passed
    PASS  equiv        6 of 6 items passed
    OPEN  lvs          6 of 7 items passed
            fail shorts: 130 shorts: VDD to VSS to _034_ to bank_rdata[147], ...
-   PASS  macros       7 of 7 items passed
    PASS  gatesim      24 of 24 items passed
+   PASS  macros       7 of 7 items passed
    PASS  power        4 of 4 items passed
    OPEN  electrical   7 of 13 items passed
            fail slew/func/SS: 57 pins over; worst gen_bank[1].u_echo_ram._33939_/A 0.4058 ns (at most 0.32)
@@ -183,38 +188,77 @@ records this run it had printed (times left out):
                 M3.W.1: 4, M5.S.1: 4, M7.AUX.3: 2, V4.S.1-2-3: 7, V5.S.1-2-3: 3, M7.W.3: 978, 2 more
            note: the deck ran on 92 of the die's 459 windows
    PASS  mutants      2 of 2 items passed
-   FAIL  rtl          5 of 6 items passed
+   OPEN  rtl          5 of 6 items passed
            fail registers: 2652 of 17269 registers' next states differ from the RTL: lane_first_q[1][0], ...
-           note: 220 registers of the RTL have no partner: lane_tx_q[6][19], ...
-           note: 311 registers of the final netlist have no partner: gen_lane[0].u_lane._15679_, ...
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 123.52 ps (at most 60), gen_bank[4].u_echo_ram.capture_q/CLK; 75 of 17445 pins over
+           fail slew/shift/TT: the same
+   PASS  sdc          21 of 21 items passed
+   PASS  ir           2 of 2 items passed
+           drop/VDD: 0.59471 % (at most 3), 4.16 mV at clkbuf_5_28_0_thread_clk_regs
+           drop/VSS: 0.71443 % (at most 3), 5 mV at clkbuf_1_0_0_tx_clk_regs
+           note: static, with ideal supplies: VDD over its 95 pin shapes on M9; VSS over its 96 pin shapes on M9
+   OPEN  routing      4 of 36 items passed
+           fail rules/Lef58EolKeepOut/M2: 1338, rules/Lef58EolKeepOut/M4: 411, rules/Lef58CutSpacingTable/V3: 124, ...
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL grumium_bf (not signed off): 21 passed; failed: clocks; open: rtl, routing, drc, lvs, slack, electrical
 
-LVS found no open net (the third pass's database had 2,302). Setup equals
-the flow's own reading (-31.6 ps); hold at FF reads -27.0 ps against the
-flow's -37.7 ps. M7.W.3 (M7 horizontal width an even multiple of its minimum) has 978
-markers, more than the router's M7 violations (5), so its source in the
-layout is not yet traced. The rtl check, run here for the first time, failed
-on 2,652 registers whose next state its proof finds different from the RTL,
-with 220 RTL and 311 netlist registers unmatched; it is not yet analysed,
-and stands in ``signoff/pending``, while the bench passes on the final
-netlist and the final netlist is proved equal to the synthesized one. The
-routing, ir, clocks, sdc, constrained,
-exceptions, goals, faults and record checks had not printed, so the run has
-no verdict, and ``runs/signoff.csv`` was not renewed. The open rows were
-matched by the pending list as it stood when the run began; their figures
-in ``signoff/pending`` are now the sign-off's. Own checks on the final
-database: four-state run after reset PASS (RTL, synthesized and final
-netlists, 8 control outputs known in all 637 cycles), lane slices PASS
-(3,024 registers), SLVT 1.60% of 98,908 cells PASS; the idle-power check was
-still running.
+The verdict is FAIL because clocks had no row in ``signoff/pending`` when
+the run began; its row now stands there with the figure above, so every
+miss of run 9 is listed. The run wrote ``runs/signoff.csv``.
+
+- LVS found no open net (the third pass's database had 2,302). Setup equals
+  the flow's own reading (-31.6 ps); hold at FF reads -27.0 ps against the
+  flow's -37.7 ps.
+- The drop is 0.71% worst (VSS) against the 3% limit, with the M9 straps as
+  ideal supplies; the flow's own estimate had read 2.04% on run 8's
+  placement.
+- Clocks: the worst of the 75 clock pins over 60 ps at TT is an echo bank's
+  ``capture_q``, on one of the two leaf nets of the register tree
+  ``clk_regs``, which serves 14 registers, each bank's ``capture_q`` among
+  them. Tree and port skew pass (41.5 ps against 44.4 ps at SS for
+  ``clk``).
+- M7.W.3's 978 markers are the M7 pads of the five-cut stacks that join the
+  SRAMs' supply pins (M4) to the M9 straps: 0.512 um wide, sixteen times
+  M7's minimum width (marker at 164.84, 92.79 um; stack at 164.835,
+  92.76 um). Four cuts give 0.392 um.
+- rtl: the proof paired registers by name, and synthesis had packed pairs
+  of the top's pipeline words into wide words (``lane_tx_q[1][0..41]`` held
+  the RTL's ``lane_tx_q[2]`` and ``lane_tx_q[3]``), so the names matched
+  other words of the RTL's arrays. The check's list of unproved points
+  (``rtl/points.txt``) names 99 registers of ``lane_first_q``,
+  ``lane_last_q`` and ``lane_tx_q`` as differing and 2,553 more as
+  unmatched. Synthesis now maps arrays word by word (``memory -nowiden``);
+  on that synthesis's scan netlist (88,015 cells, 17,439 flops) ``signoff
+  run --only rtl`` passes every item, with 801 of 55,326 points resting on
+  random cycles. Run 9's layout keeps the old netlist.
+
+Own checks on the final database (``build/flow/own_checks.log``):
+four-state run after reset PASS (RTL, synthesized and final netlists, 8
+control outputs known in all 637 cycles), lane slices PASS (3,024
+registers), SLVT 1.60% of 98,908 cells PASS, idle power PASS (1.200 mW of
+standard cells at TT, 3.4% of the workload's 35.370 mW; macros 1.160 mW
+apart). The hand-off views were written (Liberty at SS and FF, each in a
+session of its own).
 
 What this leaves for the next run
 ---------------------------------
 
 - The stacks' M4 and M6 landing pads: 3,316 of the 7,397 routing violations
-  are M6 wires too close to them. A pad that lies along its layer's tracks,
-  stacks only on rows whose rail falls near a track, or fewer stacks with
-  rails of lower resistance are the choices to judge, on a full-size global
-  and detailed route.
+  are M6 wires too close to them. Read from the grid afterwards: pdngen's
+  generated M5-M6 via has an M6 box of 0.046 x 0.054 um (its cut enclosed
+  on all four sides), where the kit's own VIA56 has 0.046 x 0.032, and the
+  minimum-area patch over each stack's M6 pads is a 0.054 um square. So
+  each pad stands a wire and a half tall across the M6 tracks, off-track,
+  every 1.35 um along every rail row. The drop read 0.71% against 3%, so
+  fewer stacks are affordable too.
+- The clock tree's long leaf wires (``clk_regs``): 75 clock pins over 60 ps
+  at TT.
 - Hold and slew: the swap-only ECO cannot buffer. Either the ECO's router
   pass is made cheap enough (it went over the whole block for 1,038 nets),
   or hold and slew are repaired with margin before detailed routing.
