@@ -32,11 +32,15 @@ groute_layers
 # estimate_parasitics writes one file per corner when more than one is
 # defined; each corner reads its own. Read back, the SPEF reads 15 ps better
 # than the same global route in session on run 9's worst path (each net's
-# capacitance about 3% lower). A net whose driver or load a repair changes
-# loses its parasitics (EST-0027: wire load models, of which the kit has
-# none), so the repair believes more than it gains: on run 9's tree it
-# reached +0.9 ps where the next global route read -69.6 ps. Each round
-# therefore routes globally again and writes the estimate for the next.
+# capacitance about 3% lower). The placement estimate goes first, so that a
+# net whose driver or load a repair changes is estimated from placement
+# again; with the SPEF alone such a net lost its parasitics (EST-0027, wire
+# load models, of which the kit has none). On run 9's tree one round read
+# -37.5 ps setup (TNS -8.2 ns) and -12.5 ps hold at the next global route
+# this way, and -69.6 ps (TNS -13.8 ns) and -11.9 ps with the SPEF alone,
+# whose repair had believed +0.9 ps. Each round routes globally again and
+# writes the estimate for the next.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   set spef $flow_dir/${round_in}_$corner.spef
   if {![file exists $spef]} {
