@@ -22,7 +22,7 @@ STAMPS = $(FLOW_DIR)/stamps
 OPENROAD = openroad -no_init -exit -threads 4
 TIME = /usr/bin/time -f '%e s, %M KB' -o
 
-.PHONY: all synth scan floorplan pdn gplace place stitch cts groute route eco fill final gds signoff scan-shift route-window ir-estimate picture gds-picture clean-flow FORCE
+.PHONY: all synth scan floorplan pdn gplace place stitch cts groute route eco fill final gds signoff scan-shift route-window grid-trial ir-estimate picture gds-picture clean-flow FORCE
 .DELETE_ON_ERROR:
 all: gds
 
@@ -201,6 +201,21 @@ route-window: $(FLOW_DIR)/groute.odb
 	WINDOW="$(WINDOW)" GRID_COLUMNS="$(GRID_COLUMNS)" GRID_PITCH="$(GRID_PITCH)" GRID_WIDTH="$(GRID_WIDTH)" WINDOW_DIR=$(FLOW_DIR)/window \
 	  openroad -no_init -exit -threads 3 -log $(FLOW_DIR)/window/route.log flow/route_window.tcl
 	python3 flow/drc_summary.py $(FLOW_DIR)/window/drc.rpt
+
+# grid trial: the supply grid of the working tree built again on a globally
+# routed database (GRID_TRIAL_IN, cells and guides unchanged) and the
+# detailed router's first iteration run on it, to count its violations
+# against those of the routing stage on the same placement
+GRID_TRIAL_IN ?= $(FLOW_DIR)/groute.odb
+GRID_TRIAL_DIR ?= $(FLOW_DIR)/grid_trial
+grid-trial:
+	test -f $(GRID_TRIAL_IN)
+	mkdir -p $(GRID_TRIAL_DIR)
+	REGRID_IN=$(GRID_TRIAL_IN) REGRID_OUT=$(GRID_TRIAL_DIR)/groute.odb \
+	  $(OPENROAD) -log $(GRID_TRIAL_DIR)/regrid.log flow/regrid.tcl
+	FLOW_DIR=$(GRID_TRIAL_DIR) ROUTE_ITERS=0 $(TIME) $(GRID_TRIAL_DIR)/route.time \
+	  openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(GRID_TRIAL_DIR)/route.log flow/route.tcl
+	python3 flow/drc_summary.py $(GRID_TRIAL_DIR)/route_drc.rpt
 
 # the flow's own estimate of the supply drop (IR_DB, the placed database by default)
 IR_DB ?= $(FLOW_DIR)/place.odb
