@@ -66,7 +66,20 @@ run 9      RTL         detailed route    n/a       n/a        n/a      n/a      
            ECO on      (threshold        (from                (FF)
            85adb5e     swaps only)       -98.7)
                        sign-off          -31.6     n/a        -27.0    n/a       n/a
-                                                              (FF)
+                       (FAIL: clocks;                         (FF)
+                       six checks open)
+pad trial  43d76c6     detailed route    n/a       n/a        n/a      n/a       29,197      n/a        ``pad_trial.rst``
+           (grid)      on run 9's                                                after the
+                       placement, first                                          first
+                       iteration                                                 iteration
+run 10     RTL         placement         +0.4      0          -7.6     n/a       n/a         48.1% at   ``run10.rst``
+           4601a0c,                                           (FF,                           the
+           flow                                               ideal)                         floorplan
+           3a36363,    clock tree        -22.5     -0.41      +7.8     n/a       n/a         21,693
+           global                                             (FF)                           um2, 52%
+           route       global route,     -36.8     -4.33      -4.5     0         n/a         21,838
+           a9ca6b4     two repair                             (FF)                           um2, 53%
+                       rounds
 =========  ==========  ================  ========  =========  =======  ========  ==========  =========  ============================
 
 Timing is at SS in ``func`` with 5% derates and 27 ps uncertainty, with
@@ -75,5 +88,9 @@ hold is at FF.
 
 Trials that decided a change without a full run: ``grid_trial.rst`` (the
 supply straps' pitch against the flow's own drop estimate and a routing
-window) and ``backend_trial.rst`` (the ECO, fill, final and GDS stages on a
-routed window).
+window), ``backend_trial.rst`` (the ECO, fill, final and GDS stages on a
+routed window) and ``pad_trial.rst`` (the stacks' M6 pads against the
+detailed router's first iteration on run 9's placement). The global-route
+repair was tried on run 9's clock-tree database first (one round: -69.6 ps
+with the read-back SPEF alone, -37.5 ps with the placement estimate read
+ahead of it; ``flow/groute_repair.tcl``).
