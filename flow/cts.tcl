@@ -39,9 +39,14 @@ join_bands $block ports
 detailed_placement
 
 # clock trees
+# Run 9's sign-off read clock-pin slews over the 60 ps limit at TT on 75 of
+# 17,445 clock pins, the worst (123.5 ps) on a leaf net of 14 registers,
+# among them the capture register beside each echo SRAM, about 100 um
+# across; 59 of run 10's 3,091 clock nets spanned over 60 um. Leaf clusters are held to 40 um across, and
+# clock wires longer than 60 um get a buffer.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
-repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter 40 -repair_clock_nets -dont_use_dummy_load
+repair_clock_nets -max_wire_length 60
 set_propagated_clock [all_clocks]
 join_bands $block cts
 detailed_placement
