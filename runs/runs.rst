@@ -80,6 +80,24 @@ run 10     RTL         placement         +0.4      0          -7.6     n/a      
            route       global route,     -36.8     -4.33      -4.5     0         n/a         21,838
            a9ca6b4     two repair                             (FF)                           um2, 53%
                        rounds
+run 11     RTL         placement         +0.3      0          -7.7     n/a       n/a         48.1% at   ``run11.rst``
+           4601a0c,                                           (FF,                           the
+           flow                                               ideal)                         floorplan
+           b9f977d     clock tree        -9.2      -0.10      +7.9     n/a       n/a         21,641
+                                                              (FF)                           um2, 52%
+                       global route,     -25.8     -0.97      +1.2     0         n/a         21,732
+                       two repair                             (FF)                           um2, 52%
+                       rounds
+                       detailed route    -30.6     n/a        -5.0     n/a       3,496
+                       (two iterations)  (extracted)          (FF)                           after two
+                                                                                             iterations
+                       timing ECO        -14.0     -0.16      -5.0     n/a       3,496
+                       (threshold                             (FF)
+                       swaps only)
+                       sign-off          -14.0     -0.16      -1.9     n/a       n/a
+                       (FAIL: rtl's                           (FF)
+                       stale row; six
+                       checks open)
 =========  ==========  ================  ========  =========  =======  ========  ==========  =========  ============================
 
 Timing is at SS in ``func`` with 5% derates and 27 ps uncertainty, with
