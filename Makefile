@@ -22,7 +22,7 @@ STAMPS = $(FLOW_DIR)/stamps
 OPENROAD = openroad -no_init -exit -threads 4
 TIME = /usr/bin/time -f '%e s, %M KB' -o
 
-.PHONY: all synth scan floorplan pdn gplace place stitch cts groute route eco fill final gds signoff scan-shift route-window grid-trial ir-estimate picture gds-picture clean-flow FORCE
+.PHONY: all synth scan floorplan pdn gplace place stitch cts groute route eco fill final gds signoff scan-shift route-window grid-trial grid-drc-trial ir-estimate picture gds-picture clean-flow FORCE
 .DELETE_ON_ERROR:
 all: gds
 
@@ -216,6 +216,22 @@ grid-trial:
 	FLOW_DIR=$(GRID_TRIAL_DIR) ROUTE_ITERS=0 $(TIME) $(GRID_TRIAL_DIR)/route.time \
 	  openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(GRID_TRIAL_DIR)/route.log flow/route.tcl
 	python3 flow/drc_summary.py $(GRID_TRIAL_DIR)/route_drc.rpt
+
+# grid shape trial: widen_stack_vias applied to a final database
+# (WIDEN_IN, FLOW_DIR's by default), streamed to GDS in WIDEN_DIR, and
+# sign-off's drc check run on it there; WIDEN_DIR takes links to FLOW_DIR's
+# other files
+WIDEN_IN ?= $(FLOW_DIR)/final.odb
+WIDEN_DIR ?= $(FLOW_DIR)/widen_trial
+grid-drc-trial:
+	test -f $(WIDEN_IN)
+	mkdir -p $(WIDEN_DIR)
+	for f in $(abspath $(FLOW_DIR))/*; do case $$(basename $$f) in final.odb|final.def|final.gds|gds.log|gds.time|widen_trial) ;; *) ln -sfn $$f $(WIDEN_DIR)/;; esac; done
+	WIDEN_IN=$(WIDEN_IN) WIDEN_DIR=$(WIDEN_DIR) openroad -no_init -exit -threads 1 -log $(WIDEN_DIR)/widen.log flow/widen_trial.tcl
+	klayout -zz -rd def_file=$(WIDEN_DIR)/final.def -rd out_file=$(WIDEN_DIR)/final.gds -rd top=grumium_bf \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lef_files=$(GDS_LEFS)" -rd "gds_files=$(GDS_CELLS)" \
+	  -rd "black_boxes=fakeram_256x64" -r flow/stream_gds.py > $(WIDEN_DIR)/gds.log 2>&1 || { tail -20 $(WIDEN_DIR)/gds.log; exit 1; }
+	signoff run signoff/grumium_bf.toml --only drc -D flow=$(WIDEN_DIR) --out $(WIDEN_DIR)/signoff -j 4
 
 # the flow's own estimate of the supply drop (IR_DB, the placed database by default)
 IR_DB ?= $(FLOW_DIR)/place.odb

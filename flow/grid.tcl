@@ -98,6 +98,165 @@ proc slim_m6_pads {block} {
   puts "grid: $vias M5-M6 vias one M6 wire wide ([dict size $slim] via definitions), $patches M6 patches made 0.07 um pads"
 }
 
+# via copies, and every use of a via in the supply wiring moved to its copy
+# (replacements: via name to copy)
+proc replace_supply_vias {block replacements} {
+  set moved 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      set boxes {}
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via ne "NULL" && [dict exists $replacements [$via getName]]} {
+            lappend boxes $box
+          }
+        }
+      }
+      foreach box $boxes {
+        lassign [$box getViaXY] x y
+        set type [$box getWireShapeType]
+        set copy [dict get $replacements [[$box getBlockVia] getName]]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $copy $x $y $type
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
+# Stack shapes that the rule deck fails
+# Run 11's sign-off DRC (the grid above) found three kinds on its 92 windows:
+# - V7.M7.EN.1 (7,798): pdngen's M7-M8 via has an M7 box no larger than its
+#   cut. In run 9 the M6-M7 via stood on the same point and its M7 box
+#   (0.032 x 0.054 um) enclosed the V7 cut above and below; with the stacks
+#   on M6 tracks that via is moved up to half an M6 pitch, and the cut keeps
+#   an enclosure on one side only. The copy's M7 box encloses the cut by
+#   0.011 um along M7 (vertical) on both ends.
+# - M5.W.3 (1,130): an M5 shape may not be an even multiple of M5's minimum
+#   width (0.024 um) wide. The SRAM stacks' M4-M5 vias (four cuts and two)
+#   and the M5 patches over them are 0.384 and 0.144 um wide; via boxes and
+#   patches are made 0.024 um wider (0.408 and 0.168 um). Widening the via
+#   boxes alone left the patches' edges and made 2,238 M5 bends
+#   (M5.AUX.3) in a trial on run 11's final database.
+# - V8.W.1 (4,266): where a rail stack stands under an M8 strap, its M8-M9
+#   cut overlaps a cut of the 5 x 5 array that joins the strap to M9, and
+#   the merged cut is no longer square. Such stack vias are left out: the
+#   stack reaches the M8 strap, which the array joins to M9.
+proc widen_stack_vias {block} {
+  set tech [ord::get_db_tech]
+  set m5 [$tech findLayer M5]
+  set m7 [$tech findLayer M7]
+  set v7 [$tech findLayer V7]
+  set dbu [$block getDbUnitsPerMicron]
+  set enclosure [expr {round(0.011 * $dbu)}]
+  set m5_min [$m5 getWidth]
+  set m5_step [expr {2 * $m5_min}]
+  set replacements [dict create]
+  set widened_m7 0
+  set widened_m5 0
+  foreach via [$block getVias] {
+    set cut_y {}
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] eq $v7} {
+        lappend cut_y [$box yMin] [$box yMax]
+      }
+    }
+    set change_m7 0
+    set change_m5 0
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer eq $m7 && [llength $cut_y] > 0} {
+        if {[$box yMin] > [tcl::mathfunc::min {*}$cut_y] - $enclosure || [$box yMax] < [tcl::mathfunc::max {*}$cut_y] + $enclosure} {
+          set change_m7 1
+        }
+      } elseif {$layer eq $m5} {
+        set w [expr {[$box xMax] - [$box xMin]}]
+        if {$w % $m5_step == 0 && $w <= 20 * $m5_min} {
+          set change_m5 1
+        }
+      }
+    }
+    if {!$change_m7 && !$change_m5} {
+      continue
+    }
+    set copy [odb::dbVia_create $block "[$via getName]_w"]
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      if {$layer eq $m7 && $change_m7} {
+        set y0 [expr {min($y0, [tcl::mathfunc::min {*}$cut_y] - $enclosure)}]
+        set y1 [expr {max($y1, [tcl::mathfunc::max {*}$cut_y] + $enclosure)}]
+      } elseif {$layer eq $m5 && $change_m5} {
+        set x0 [expr {$x0 - $m5_min / 2}]
+        set x1 [expr {$x1 + $m5_min / 2}]
+      }
+      odb::dbBox_create $copy $layer $x0 $y0 $x1 $y1
+    }
+    dict set replacements [$via getName] $copy
+    incr widened_m7 $change_m7
+    incr widened_m5 $change_m5
+  }
+  set moved [replace_supply_vias $block $replacements]
+
+  # M5 patches, and M8-M9 stack cuts under the strap arrays
+  set patches 0
+  set dropped 0
+  foreach net {VDD VSS} {
+    set narrow {}
+    set arrays [dict create]
+    set singles {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL" || ![string match via8_9_* [$via getName]]} {
+            continue
+          }
+          lassign [$box getViaXY] x y
+          if {[$via getName] ne [string map {_1_1_ _} [$via getName]]} {
+            lappend singles [list $box $x $y]
+          } else {
+            dict lappend arrays $x [list [$box yMin] [$box yMax]]
+          }
+        } elseif {[$box getTechLayer] eq $m5} {
+          set w [expr {[$box xMax] - [$box xMin]}]
+          if {$w % $m5_step == 0 && $w <= 20 * $m5_min && [$box yMax] - [$box yMin] < $w} {
+            lappend narrow [list $swire $box]
+          }
+        }
+      }
+    }
+    foreach item $narrow {
+      lassign $item swire box
+      set rect [list [expr {[$box xMin] - $m5_min / 2}] [$box yMin] [expr {[$box xMax] + $m5_min / 2}] [$box yMax]]
+      set type [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $m5 {*}$rect $type
+      incr patches
+    }
+    foreach single $singles {
+      lassign $single box x y
+      if {![dict exists $arrays $x]} {
+        continue
+      }
+      foreach span [dict get $arrays $x] {
+        lassign $span y0 y1
+        if {[$box yMax] > $y0 && [$box yMin] < $y1} {
+          odb::dbSBox_destroy $box
+          incr dropped
+          break
+        }
+      }
+    }
+  }
+  puts "grid: $moved stack vias moved to $widened_m7 via definitions with V7 enclosed on M7 and $widened_m5 with odd M5 widths; $patches M5 patches widened; $dropped M8-M9 stack cuts under strap arrays left out"
+}
+
 # the supply grid on the block: rails, straps and stacks, then the pads
 proc build_grid {block} {
   global strap_width strap_spacing strap_pitch strap_offset sram_cell
@@ -140,4 +299,5 @@ proc build_grid {block} {
 
   pdngen
   slim_m6_pads $block
+  widen_stack_vias $block
 }
