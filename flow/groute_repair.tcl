@@ -58,15 +58,25 @@ report_worst_slack -min -digits 1
 set_case_analysis 0 [get_ports scan_en]
 
 # repair, with scan_en free for slew and hold as after the tree
-# The margins are those of the repair after the tree. Run 9's extraction
-# after detailed routing read 1.6 ps (setup) and 5.8 ps (hold) better than
-# its global route on the same worst paths.
+# Run 9's extraction after detailed routing read 1.6 ps (setup) and 5.8 ps
+# (hold) better than its global route on the same worst paths. Run 11 read
+# otherwise on the echo banks' read data into the crossbar (bank_rdata, 512
+# nets; the two worst traced are INVx1 outputs with six loads over about
+# 50 um): each round mended the 16 to 18 nets over the slew limit on its
+# estimate, and as many others crossed it
+# at the next global route (49, 52 and then 14 pins over), to 52 pins at
+# up to 464 ps against 320 ps after extraction (388 ps at the last global
+# route). Hold in round 2 reached +10.0 ps on its estimate, +1.2 ps at the
+# next global route and -1.9 ps after extraction. The slew margin is 30%,
+# so that nets within reach of the limit are mended in the same round, and
+# the hold margin 15 ps; setup keeps 10 ps, which round 2 did not reach on
+# its own estimate (+1.5 ps).
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 set_case_analysis 0 [get_ports scan_en]
 join_bands $block grepair
 detailed_placement -max_displacement {2000 400}
