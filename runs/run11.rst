@@ -168,3 +168,63 @@ What the new misses come from
 (``flow/gds_picture.py`` at 1,200 pixels, the layers of ``make
 gds-picture``): the eight echo SRAMs in two rows of four at the centre and
 the weight SRAM at the south-west, under their wiring.*
+
+Trials on run 11's databases
+----------------------------
+
+Grid shapes. ``widen_stack_vias`` (``flow/grid.tcl``) applied to run 11's
+final database, everything else unchanged, streamed, and sign-off's drc
+check run on it alone (``--only drc``, the same 92 windows). The first
+try widened only the M4-M5 via boxes and added M7 enclosure: V7.M7.EN.1 went
+from 7,798 to 0, but M5.W.3 stayed at 1,130, since an M5 patch of the same
+width lies over each via, and M5.AUX.3 rose from 2 to 2,238 (the wider box
+and the patch made a bend). The second widened the patches too and left out
+the 9,201 rail-stack M8-M9 cuts under strap arrays (of 46,601):
+
+.. code-block:: text
+
+   rule          run 11   first try   second try
+   V7.M7.EN.1    7,798    0           0
+   V8.W.1        4,266    4,266       0
+   M5.W.3        1,130    1,130       0
+   M5.AUX.3      2        2,238       2
+   rules failed  13       12          10
+
+The ten rules left (M4.S.2 84, M4.S.1 74, M4.AUX.3 20, V4.S 18, M5.S.2 8,
+M3.W.1 7, V5.S 6, V6.S 3, M5.S.1 2, M5.AUX.3 2) lie where the router left
+violations. Both tries were made by hand with the steps that ``make
+grid-drc-trial`` now runs. Built into the power grid stage on run 11's
+floorplan, the grid checks connected on both nets and the stage takes 529 s
+(205 s before). The drop with those M8-M9 cuts left out is not measured:
+each such stack still reaches its M8 strap, which the strap's array joins
+to M9.
+
+Clock trees. The diagnostic ``port registers against the mean`` (above)
+and a count of clock pins over 60 ps at TT (TT Liberty, placement
+estimate; own scratch scripts, not kept) on clock tree databases built from
+run 11's stitched database, each with the flow of b9f977d changed only as
+named:
+
+.. code-block:: text
+
+   tree                                            setup    hold   port regs over 44.4 ps   clock pins over 60 ps
+                                                   (ps)     (ps)   (SS, of 112)              at TT (placement)
+   run 11: diameter 40, wires over 60 um buffered  -9.2     +7.9   55                        12
+   A: diameter 40, clusters of 16, no buffering    -13.5    +8.6   0                         107 (127.7 ps)
+   B: diameter 40, no buffering                    -18.1    +8.3   0                         113 (135.5 ps)
+   C: as B, -distance_between_buffers 60           -27.2    +4.6   0                         123 (147.3 ps)
+   D: as A, -distance_between_buffers 60           -24.5    +7.9   0                         117 (147.3 ps)
+
+The port-register skew comes from the buffering after the tree: on
+``u_ingress.beat_channel[3]``'s clock path it put two buffers on the
+ingress tree's 98 um trunk and two on clk's 112 um trunk below the root,
+after the tree had balanced its latencies. Without it, the longest clock
+wires are nets of gated trees whose registers lie far apart (6 registers of
+``u_adder_tree.product`` on one 174 um net, 30 of ``u_tx_delay`` on one
+161 um net), which neither the cluster diameter nor the buffer distance
+shortened. The flow keeps run 11's tree; a tree that keeps the wires short
+before it balances is still to be found.
+
+Global-route repair margins. From the slew and hold figures above, the
+rounds now repair slew with a 30% margin and hold with 15 ps (setup
+unchanged at 10 ps), not yet run.
