@@ -9,46 +9,41 @@ with their line numbers on a 32-bit AXI4-Stream. The core runs at 1.125 GHz
 (`clk`) and the AXI4-Lite register file at 562.5 MHz (`cfg_clk`), with eight
 echo-buffer SRAMs and one weight SRAM (`fakeram_256x64`).
 
-![routed layout, run 9](runs/run9_gds.png)
+![routed layout, run 11](runs/run11_gds.png)
 
-*Signal metals M2 to M7 and their vias in the GDS of run 9 (RTL 4601a0c,
-flow 85adb5e from the ECO on): eight echo SRAMs in two rows of four at the
-centre and the weight SRAM at the south-west, under their wiring.*
+*Signal metals M2 to M7 and their vias in the GDS of run 11 (RTL 4601a0c,
+flow b9f977d): eight echo SRAMs in two rows of four at the centre and the
+weight SRAM at the south-west, under their wiring.*
 
 ## Status
 
 Not signed off. The RTL, reference model and bench are complete at full size,
-and the RTL is frozen. Run 9 (`runs/run9.rst`) is the first complete run:
-detailed routing, the timing ECO, fill, the final database, the GDS and the
-sign-off command in both modes at every corner, with the project's own
-checks and the hand-off views. Its sign-off (`signoff run ... --record` on
-run 9's final database, the sign-off half of `make signoff`) printed
-`SIGNOFF FAIL`: 21 checks passed, ir among them (0.71% worst drop against
-3%); clocks failed, having had no row in `signoff/pending` when the run
-began; rtl, routing, drc, lvs, slack and electrical were open. Every miss
-of run 9 now stands in `signoff/pending` with its figure:
+and the RTL is frozen. Run 11 (`runs/run11.rst`, flow b9f977d, figures
+below from it unless named otherwise) is the second complete run, from
+synthesis on an empty build folder to the GDS and the sign-off command in
+both modes at every corner, with the own checks and the hand-off views. Its
+sign-off printed `SIGNOFF FAIL`: 21 checks passed, rtl failed only because
+its pending row no longer matched a miss (every rtl item passed; the row is
+removed), and six checks are open, each in `signoff/pending` with its
+figure:
 
-- routing: the detailed router stopped after two iterations (3 hours 11
-  minutes on 12 threads, up to 41 GB) with 7,397 violations, 3,316 of them
-  M6 spacing to the supply stacks' M6 landing pads. pdngen's M5-M6 via puts
-  a 0.046 x 0.054 um box on M6 and a 0.054 um square patch over it, a wire
-  and a half tall across the M6 tracks, off-track, every 1.35 um along every
-  rail row.
-- drc: 14 rules on the 92 windows checked; M7.W.3's 978 markers are the
-  0.512 um M7 pads of the five-cut stacks over the SRAMs' supply pins.
-- lvs: 130 shorts, no open net.
-- slack: setup -31.6 ps at SS (65 endpoints) after the ECO's threshold
-  swaps; hold -27.0 ps at FF (77 endpoints, worst `scan_in[9]` into its
-  chain's first flop), which the swap-only ECO cannot buffer.
-- electrical: slew over 320 ps on 57 pins at SS (worst 405.8 ps) and 3 at TT
-  and FF.
-- clocks: clock-pin slew at TT over 60 ps on 75 of 17,445 pins (worst
-  123.5 ps, a leaf net of the `clk_regs` tree).
-- rtl: 2,652 registers differ in the proof. Traced to synthesis, which had
-  packed pairs of pipeline words into wide words whose register names match
-  other words of the RTL's arrays; synthesis now maps arrays word by word,
-  and `signoff run --only rtl` passes every item on that synthesis's scan
-  netlist (not yet on a layout).
+- routing: the detailed router stopped after its two iterations (84
+  minutes on 12 threads, run 9's took 191) with 3,496 violations, mostly
+  end-of-line rules on M2 and M4 at the cells' pins; 218 shorts traced.
+- drc: 13 rules on the 92 windows checked, three of them from the grid:
+  V7.M7.EN.1 (7,798, M7-M8 stack cuts left without M7 enclosure once the
+  M6-M7 cuts stand on M6 tracks), V8.W.1 (4,266, stack cuts overlapping the
+  M8 straps' via arrays) and M5.W.3 (1,130, the SRAM stacks' 0.384 um M5
+  shapes); the rest where routing violations were left.
+- lvs: 122 shorts, no open net.
+- slack: setup -14.0 ps at SS (25 endpoints, 0.157 ns in all) after the
+  ECO's threshold swaps; hold -1.9 ps at FF (3 endpoints).
+- electrical: slew over 320 ps on 52 pins at SS (worst 464.1 ps), all on
+  the echo banks' read data into the crossbar.
+- clocks: clock-pin slew at TT over 60 ps on 7 of 17,440 pins (worst 70.8
+  ps; run 9: 75 pins, 123.5 ps); clk's port registers arrive up to 65.6 ps
+  from clk's mean at SS (56 of 141 over 44.4 ps), from clock wires that the
+  flow buffered after the tree was balanced.
 
 RTL freeze: the RTL of commit 4601a0c, unchanged since, is frozen, with the
 outline of commit 2a57476: die 262.116 x 165.24 um (43,312 um2), core
@@ -80,10 +75,11 @@ Closed so far:
 - Scan: 16 chains of 1,090 to 1,091 flops with one lockup latch, stitched by
   placement; the shift simulation (`make scan-shift`) passes every chain and
   fails on a broken link. CI runs it.
-- Clock tree (run 8): `cfg_clk` within 1 ps of `clk`'s mean arrival at SS,
-  setup -10.4 ps and TNS -0.025 ns after repair (ten endpoints), hold +7.1 ps
-  at FF, 4,946 hold buffers.
-- Global routing (run 8): no overflow at 22.4% usage.
+- Clock tree (run 11): setup -9.2 ps and TNS -0.10 ns after repair, hold
+  +7.9 ps at FF, 5,132 hold buffers.
+- Global routing (run 11): no overflow at 22.1% usage; after two rounds of
+  repair on the router's own estimate, setup -25.8 ps (TNS -0.97 ns) and
+  hold +1.2 ps.
 - A complete run (run 9): detailed routing, the timing ECO, fill, the final
   database, netlist, SPEF and GDS (`make gds`), and the sign-off command in
   both modes with the own checks and the views beside it (`make signoff`).
@@ -91,40 +87,45 @@ Closed so far:
   if any net loses its wire (in the repair session 2,302 nets did). The
   sign-off run went through every check in both modes at every corner
   (`runs/run9.rst`); each miss stands in `signoff/pending` with its figure.
-- The drop (run 9, sign-off): 0.71% worst against 3%.
-- Own checks on run 9's final database: all pass, idle power 3.4% of the
+- The drop (sign-off): 0.62% worst against 3% in run 11 (0.71% in run 9).
+- rtl (sign-off): run 11's layout proves equal to the RTL (76 of 76
+  outputs, 17,438 of 18,237 next states proved and the rest on 64 random
+  runs of 20,000 cycles).
+- Own checks on run 11's final database: all pass, idle power 3.8% of the
   workload's (at most 15%).
 - Own checks for what sign-off does not measure (`checks.mk`): four-state
   simulation after reset (RTL and netlists), lane slice report, SLVT share,
   idle against sustained power; each is seen to fail on a spoiled input.
 
 Open:
-- Routing: run 9's router left 7,397 violations after two iterations. On
-  run 9's own placement, the grid of this commit (stacks on M6 tracks with
-  one-wire M6 pads) took the router's first iteration from 37,644
-  violations to 29,197 (M6 spacing from 8,186 to 476) and from 71.5 to 53.6
-  minutes (`runs/pad_trial.rst`). What is left is mostly M2 at the cells'
-  pins (about 15,500 after the first iteration), then M3 and M4; a second
-  trial with the stacks on M4 tracks as well is the next measurement. No
-  run has yet been routed with the new grid.
-- Timing: the global routing stage now repairs on its own estimate in two
-  rounds; run 10 (`runs/run10.rst`) reached -36.8 ps setup (TNS -4.33 ns)
-  and -4.5 ps hold at global route with no slew miss, where run 9 had
-  -100.3 ps and -43.5 ps there. Run 10 has not been routed in detail; the
-  ECO after routing still swaps thresholds only.
-- Clock-pin slew: the tree leaves leaf nets of up to about 100 um (half
-  perimeter) with 6 to 9 registers, such as `clk_regs`'s two leaves, which
-  gave 123.5 ps at TT against 60 ps after routing (75 pins over in run 9);
-  59 of run 10's 3,091 clock nets are over 60 um.
-- rtl: synthesis now keeps the RTL's word and bit in every array register,
-  and the check passes on that synthesis's scan netlist, but no layout of
-  it has been through sign-off yet.
+- Routing: run 11's router left 3,496 violations after two iterations
+  (run 9: 7,397); no run has let the router go on to a clean result yet.
+  How many more iterations that takes, and how long, is not measured.
+- Supply grid DRC: the grid of run 11 brought V7.M7.EN.1, V8.W.1 and
+  M5.W.3. The power grid stage now redraws those stack shapes after pdngen
+  (`widen_stack_vias` in `flow/grid.tcl`): M7 enclosure on the M7-M8
+  vias, the SRAM stacks' M5 shapes 0.024 um wider, and no rail-stack M8-M9
+  cut under an M8 strap's array. Applied to run 11's final database it
+  cleared all three in sign-off's deck, leaving ten rules where routing
+  left violations (`runs/run11.rst`); no run has been laid out with it, and
+  the drop without those M8-M9 cuts is not measured.
+- Timing: setup -14.0 ps and hold -1.9 ps at sign-off; the ECO after
+  routing swaps thresholds only. The global-route rounds now repair slew
+  with a 30% margin and hold with 15 ps, for the read-data slews and the
+  hold that routing eroded (not yet run).
+- Clock tree: buffering clock wires over 60 um after the tree (run 11)
+  cut the clock-pin slews over 60 ps from 75 to 7 but moved clk's port
+  registers off the mean (56 of 141 over 44.4 ps at SS); four trees without
+  it, tried on run 11's placement, kept the port registers within 44.4 ps
+  but left over 100 clock pins above 60 ps on the placement estimate, on
+  long nets of gated trees. The flow keeps run 11's tree; one that is short
+  and balanced is still to be found.
 - The root gates' enable path (`u_clock_ctl.gate_open_reg` to
   `u_gate_sum.u_icg/ENA`) was -5.3 ps after the tree in run 6; its register
   is clocked at the end of the tree and the gate at its root. In run 8 it is
   not among the ten worst paths after the tree, but it has not been closed
   by design.
-- Hold repair after the tree inserts about 5,000 buffers (4,946 in run 8),
+- Hold repair after the tree inserts about 5,000 buffers (5,132 in run 11),
   most of them on scan links between flops of different leaf clocks.
 - Mutants that survive: two, and neither can change a port. Bit 13 of the
   top's base delay line (`lane_base_q`) inverted moves every base of an
@@ -152,19 +153,20 @@ Open:
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.125 GHz at SS with OCV | WNS +0.3 ps, TNS 0 after placement (ideal clocks, run 8); -10.4 ps after the clock tree (run 8); -98.7 ps on extracted parasitics after routing, -31.6 ps (TNS -0.57 ns, 118 endpoints) after the ECO's threshold swaps (flow's own timing); sign-off: -31.6 ps at SS in `func`, 65 of 35,913 endpoints (`u_thread_ctl.candidate_zone[3]` to `slot_px[102]`); `shift` meets setup; run 10 at global route after two repair rounds: -36.8 ps, TNS -4.33 ns | run 9, RTL 4601a0c, flow e0edd6e (routing) and 85adb5e (ECO on); run 10, flow a9ca6b4 (global route) |
-| AXI4-Lite clock | 562.5 MHz, synchronous | timed together with `clk`; `cfg_clk` mean arrival within 1 ps of `clk`'s after the tree | run 8 |
-| throughput | 0.65 taps per lane-cycle (5.2 at 8 lanes) | 4.745 taps per cycle at 6 lanes, 0.79 per lane | bench `+test=workload`, 2a57476 |
-| size | about 50,000 instances | 87,781 cells after synthesis (88,015 with arrays mapped word by word, run 10); 21,669 um2 of cells (52%) after the clock tree | runs 6, 8 and 10 |
-| outline | 1.6:1, long side east-west, 48% | frozen core 257.796 x 160.92 um, 1.602:1, 48.0% at the floorplan | run 6, commit 2a57476 |
+| core clock | 1.125 GHz at SS with OCV | WNS +0.3 ps, TNS 0 after placement (ideal clocks); -9.2 ps after the clock tree; -25.8 ps (TNS -0.97 ns) at global route after two repair rounds; -30.6 ps on extracted parasitics after routing, -14.0 ps after the ECO's threshold swaps; sign-off: -14.0 ps at SS in `func`, 25 of 35,903 endpoints, 0.157 ns in all (`u_thread_ctl.candidate_zone[2]` to `slot_need[108]`); `shift` meets setup | run 11, flow b9f977d |
+| AXI4-Lite clock | 562.5 MHz, synchronous | timed together with `clk`; port registers of `cfg_clk` within 27.5 ps of its mean at sign-off (bar 88.9 ps) | run 11 |
+| throughput | 0.65 taps per lane-cycle (5.2 at 8 lanes) | 4.745 taps per cycle at 6 lanes, 0.79 per lane | bench `+test=workload`, 2a57476; sign-off goals, run 11 |
+| size | about 50,000 instances | 88,015 cells after synthesis (arrays mapped word by word); 100,224 cells placed and 15,225 um2 of cells at sign-off, 52.4% with the macros | run 11 |
+| outline | 1.6:1, long side east-west, 48% | frozen core 257.796 x 160.92 um, 1.602:1, 48.1% at the floorplan | run 11 (outline of commit 2a57476) |
 | pins | echo west, output east, AXI4-Lite and pulse south | 251 pins on their edges | run 6 |
-| SLVT share | at most 25% of cells | 1.60% of 98,908 cells after the ECO's swaps (own check on the final database) | run 9 |
-| routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply straps on M8 and M9; global routing with no overflow (22.4%); detailed routing stopped after two iterations with 7,397 violations | runs 8 and 9 |
-| lane registers | in their bands, ordered by bit | 3,024 registers in band and in bit order on the final database (own check) | run 9 |
-| hold at FF | met | +7.1 ps after the clock tree (run 8); -37.7 ps on extracted parasitics after routing, not repaired (the swap-only ECO adds no buffers); sign-off: -27.0 ps at FF (77 endpoints), -24.3 ps at TT and -18.2 ps at SS in both modes, worst on `scan_in[9]` into its chain's first flop; run 10 at global route: -4.5 ps (two scan links) | runs 9 and 10 |
-| static IR drop | 3% per rail | sign-off: 0.71% worst (VSS, 5.0 mV), 0.59% on VDD, static, with the M9 straps as ideal supplies; the flow's own estimate had read 2.04% (FF, default activity) | run 9 |
-| idle power | 15% of the sustained figure | 3.4%: 1.200 mW of standard cells idle against 35.370 mW on the workload, both at TT from bench activity (own check on the final database; macros apart) | run 9 |
-| scan | 16 balanced chains | 16 chains of 1,090 to 1,091 flops, one lockup latch | run 6; shift simulation in CI |
+| SLVT share | at most 25% of cells | 2.06% of 100,224 cells after the ECO's swaps (own check on the final database) | run 11 |
+| routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply straps on M8 and M9; global routing with no overflow (22.1%); detailed routing stopped after two iterations with 3,496 violations | run 11 |
+| lane registers | in their bands, ordered by bit | 3,024 registers in band and in bit order on the final database (own check) | run 11 |
+| hold at FF | met | +7.9 ps after the clock tree; +1.2 ps at global route after two rounds; -5.0 ps on extracted parasitics after routing (the swap-only ECO adds no buffers); sign-off: -1.9 ps at FF in both modes (3 endpoints, worst the scan link `u_thread_ctl.slot_px[83]` to `lane_first_q[6][1]/SI`), met at TT and SS | run 11 |
+| static IR drop | 3% per rail | sign-off: 0.62% worst (VSS, 4.35 mV), 0.57% on VDD, static, with the M9 straps as ideal supplies | run 11 |
+| idle power | 15% of the sustained figure | 3.8%: 1.250 mW of standard cells idle against 32.670 mW on the workload, both at TT from bench activity (own check on the final database; macros apart) | run 11 |
+| clock-pin slew | 60 ps at TT (sign-off's limit for ASAP7) | 7 of 17,440 clock pins over, worst 70.8 ps (run 9: 75, 123.5 ps) | run 11 |
+| scan | 16 balanced chains | 16 chains of 1,089 to 1,090 flops, one lockup latch | run 11; shift simulation in CI |
 
 ## Using the repository
 
@@ -176,6 +178,7 @@ Open:
 | `make signoff` | everything to the GDS, then `signoff run signoff/grumium_bf.toml` on `FLOW_DIR`'s files (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_JOBS` 8 parallel jobs) with the own checks and the hand-off views beside it |
 | `make ir-estimate` | the flow's own estimate of the supply drop on `IR_DB` (the placed database by default), with voltage files in `IR_OUT`, a guide between runs |
 | `make grid-trial` | the supply grid of the working tree built again on a globally routed database (`GRID_TRIAL_IN`, cells and guides unchanged) and one iteration of the detailed router on it, with its violations counted (`flow/pad_report.tcl` lists the M6 pads) |
+| `make grid-drc-trial` | the grid's redrawn stack shapes (`widen_stack_vias`) applied to a final database (`WIDEN_IN`), streamed in `WIDEN_DIR`, and sign-off's drc check run there alone |
 | `make route-window` | a routing trial on a window of the globally routed database (`WINDOW`, `GRID_COLUMNS`, `GRID_PITCH`, `GRID_WIDTH`), with its violations counted by type, layer and supply net |
 | `make gds-picture` | the layout picture of the streamed GDS, every layer |
 | `make scan-shift` | the shift simulation through every chain, and once with a link broken |
