@@ -193,7 +193,9 @@ the 9,201 rail-stack M8-M9 cuts under strap arrays (of 46,601):
 The ten rules left (M4.S.2 84, M4.S.1 74, M4.AUX.3 20, V4.S 18, M5.S.2 8,
 M3.W.1 7, V5.S 6, V6.S 3, M5.S.1 2, M5.AUX.3 2) lie where the router left
 violations. Both tries were made by hand with the steps that ``make
-grid-drc-trial`` now runs. Built into the power grid stage on run 11's
+grid-drc-trial`` now runs; the target, run afterwards on the same database
+(``FLOW_DIR=build/flow``, 1,114 s for the check), gave the second try's ten
+rules again. Built into the power grid stage on run 11's
 floorplan, the grid checks connected on both nets and the stage takes 529 s
 (205 s before). The drop with those M8-M9 cuts left out is not measured:
 each such stack still reaches its M8 strap, which the strap's array joins
