@@ -35,6 +35,29 @@ foreach inst [$block getInsts] {
   set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
   $inst setLocation $x $y
 }
+# root gates at x5
+# Each root gate drives one wire from the group in the middle of the die to
+# the root of its own tree, which the tree builder puts at the middle of the
+# gate's sinks and does not buffer. Held at ICGx1 in the group, those wires
+# ran up to 137 um and 12 pins saw over 320 ps of slew at SS on the tree
+# database of commit 8ea35d2; as ICGx5 (0.22 um wider) the same wires read
+# 131 ps at most. The gates are sized before the tree is built, so that the
+# tree balances the delays they have.
+set root_gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_gate_[a-z]+|gen_lane\[[0-9]+\]\.u_gate_lane)\.u_icg$} [string map {\\ {}} [$inst getName]]]} {
+    lappend root_gates $inst
+  }
+}
+if {[llength $root_gates] != 13} {
+  error "expected 13 root clock gates, found [llength $root_gates]"
+}
+foreach inst $root_gates {
+  if {![regsub {^ICGx[0-9p]+(DC)?_} [[$inst getMaster] getName] ICGx5_ strong]} {
+    error "root clock gate [$inst getName] is a [[$inst getMaster] getName]"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $strong]
+}
 join_bands $block ports
 detailed_placement
 
@@ -42,15 +65,8 @@ detailed_placement
 # The tree builder moves each clock gate to the middle of its sinks, which
 # takes the root gates away from gate_open_reg and stretches their enable
 # across the die, as in run 12.
-set root_gates {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(u_gate_[a-z]+|gen_lane\[[0-9]+\]\.u_gate_lane)\.u_icg$} [string map {\\ {}} [$inst getName]]]} {
-    $inst setPlacementStatus FIRM
-    lappend root_gates $inst
-  }
-}
-if {[llength $root_gates] != 13} {
-  error "expected 13 root clock gates, found [llength $root_gates]"
+foreach inst $root_gates {
+  $inst setPlacementStatus FIRM
 }
 
 # clock trees

@@ -76,7 +76,7 @@ repair_design -slew_margin 30 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 30
 set_case_analysis 0 [get_ports scan_en]
 join_bands $block grepair
 detailed_placement -max_displacement {2000 400}
