@@ -158,11 +158,20 @@ if {$reroute eq "0"} {
 # wire: slew 20%, since run 11's echo read-data nets read 388 ps on an
 # estimate and 464 ps extracted, and hold 5 ps, about what the flow's
 # extraction reads below sign-off (-5.0 against -1.9 ps on run 11).
+#
+# Setup is repaired by threshold swaps alone, as with ECO_ROUTE=0. Moves
+# that make new wires are timed here without them: on run 12 the full setup
+# repair read -14.3 ps on this estimate, and after its nets were routed and
+# extracted -106.0 ps, where a cloned buffer (clone18452) lay some way from
+# its driver and took 151 ps. Hold buffers go in at the endpoints, where a
+# net without wire reads less delay than it will have.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
+  -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]

@@ -69,14 +69,19 @@ set_case_analysis 0 [get_ports scan_en]
 # route). Hold in round 2 reached +10.0 ps on its estimate, +1.2 ps at the
 # next global route and -1.9 ps after extraction. The slew margin is 30%,
 # so that nets within reach of the limit are mended in the same round, and
-# the hold margin 15 ps; setup keeps 10 ps, which round 2 did not reach on
-# its own estimate (+1.5 ps).
+# the hold margin 20 ps; setup keeps 10 ps, which round 2 did not reach on
+# its own estimate (+1.5 ps). Run 12 lost 8.0 ps of hold from its last
+# global route to extraction. A margin of 30 ps took 15,290 endpoints into
+# run 14's first round, where the first global route read 19 endpoints
+# below 0, 740 below 15 ps, 1,993 below 20 ps and 7,983 below 25 ps at FF
+# (scan_en free): 20 ps covers the shift for the bulk, and the ECO mends
+# the few that the repair's estimate misses.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 30 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 30
+repair_timing -hold -hold_margin 20
 set_case_analysis 0 [get_ports scan_en]
 join_bands $block grepair
 detailed_placement -max_displacement {2000 400}
