@@ -8,11 +8,13 @@ GROUTE_ROUNDS ?= 2
 # its -droute_end_iter counts (1 runs two); empty lets the router run to its
 # own end
 ROUTE_ITERS ?=
-# 0: the timing ECO repairs setup by threshold-flavour swaps only and routes
-# nothing again; 1: it repairs slew, capacitance, setup and hold and routes
-# the nets whose pins changed or moved (flow/eco.tcl, then
-# flow/eco_route.tcl), which on run 11 did not finish in a trial's time
-ECO_ROUTE ?= 0
+# 1: the timing ECO repairs slew and capacitance by buffers, setup by
+# threshold-flavour swaps and hold by buffers, and routes the nets whose
+# pins changed or moved (flow/eco.tcl, then flow/eco_route.tcl; on run 12's
+# routed database its router pass converged in four iterations, 31 minutes
+# on 8 threads, 41 GB); 0: threshold swaps for setup only, nothing routed
+# again
+ECO_ROUTE ?= 1
 
 RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
 RTL_INCLUDE := $(shell jq -r '.inc // [] | .[]' $(DESIGN_JSON))

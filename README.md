@@ -117,7 +117,7 @@ Open:
   run 11; sign-off's drop with them left out is not measured (run 11: 0.62%).
 - Timing: extracted after routing, run 12 reads setup -33.0 ps and hold
   -11.9 ps (8.5 and 8.0 ps worse than its last global route). The ECO after
-  routing swaps thresholds only (`ECO_ROUTE=0`, the default). The ECO with
+  routing swapped thresholds only (`ECO_ROUTE=0`, the default then). The ECO with
   buffers (`ECO_ROUTE=1`) repaired run 12 to setup -14.3 ps and hold +5.1 ps
   on its own estimate with 57 new and 23 resized cells, but its router pass
   was stopped after two iterations (48 minutes on 12 threads, 44 GB) with
@@ -185,7 +185,7 @@ Open:
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement and scan stitching, `signoff run --early` on the globally placed database, the floorplan and scan target check, the lane-slice report and the frozen-outline guard, each with its spoiled-input test, the scan shift simulation, and the own checks that need no routed database. The steps run side by side on at most 8 threads (`CI_THREADS`), each once the flow stages that it reads are built, and each writes its log to `build/ci/` |
 | `make place` | synthesis, scan-flop swap, floorplan, power grid, global placement and placement into `build/flow/` (`FLOW_DIR` to change it, `LANES` 6 by default) |
-| `make gds` | the stages after placement: `stitch`, `cts`, `groute` (global routing, then `GROUTE_ROUNDS`, 2 by default, rounds of repair on its estimate and global routing again), `route`, `eco` (timing ECO on the routed database), `fill`, `final` and the GDS (routing on `ROUTE_THREADS`, 12 by default, the detailed router running to its own end unless `ROUTE_ITERS` caps it for a trial; the ECO swaps thresholds only unless `ECO_ROUTE=1`, which repairs with buffers and routes the changed nets again; routing violations are carried on to the GDS, where sign-off's routing check lists them, unless `STRICT_ROUTE=1`) |
+| `make gds` | the stages after placement: `stitch`, `cts`, `groute` (global routing, then `GROUTE_ROUNDS`, 2 by default, rounds of repair on its estimate and global routing again), `route`, `eco` (timing ECO on the routed database), `fill`, `final` and the GDS (routing on `ROUTE_THREADS`, 12 by default, the detailed router running to its own end unless `ROUTE_ITERS` caps it for a trial; the ECO (`ECO_ROUTE=1`, the default) repairs slew and hold with buffers and setup by threshold swaps and routes the changed nets again, `ECO_ROUTE=0` swaps thresholds only; routing violations are carried on to the GDS, where sign-off's routing check lists them, unless `STRICT_ROUTE=1`) |
 | `make signoff` | everything to the GDS, then `signoff run signoff/grumium_bf.toml` on `FLOW_DIR`'s files (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_JOBS` 8 parallel jobs) with the own checks and the hand-off views beside it |
 | `make density-report` | cell density of each lane band and of 20 um bins on `DENSITY_DB` (the placed database by default) |
 | `make ir-estimate` | the flow's own estimate of the supply drop on `IR_DB` (the placed database by default), with voltage files in `IR_OUT`, a guide between runs |
