@@ -123,7 +123,13 @@ Trials that decided a change without a full run: ``grid_trial.rst`` (the
 supply straps' pitch against the flow's own drop estimate and a routing
 window), ``backend_trial.rst`` (the ECO, fill, final and GDS stages on a
 routed window) and ``pad_trial.rst`` (the stacks' M6 pads against the
-detailed router's first iteration on run 9's placement). The global-route
+detailed router's first iteration on run 9's placement), ``eco_trial.rst``
+(the ECO with buffers on run 11's routed database), ``cts_run12_trials.rst``
+(clock trees on run 12's placement) and ``eco_ndr_trial.rst`` (the ECO's
+router pass on run 12 without the clock nets' non-default rules: 799
+markers after the first iteration against 3,672, converged to 0 in four
+iterations; setup -106.0 ps after the full repair's clones were routed,
+which made the ECO's setup repair swaps only). The global-route
 repair was tried on run 9's clock-tree database first (one round: -69.6 ps
 with the read-back SPEF alone, -37.5 ps with the placement estimate read
 ahead of it; ``flow/groute_repair.tcl``).
