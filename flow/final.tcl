@@ -9,6 +9,24 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
+# A Verilog module cannot hold a net and a cell of one name, and the flow's
+# netlist reader (yosys) stops on one: run 14's tree stage named its
+# port-register leaf buffers and their nets alike (port_leaf_N), and sign-off's
+# power and ir stopped on the netlist. Each such net gets the suffix _net.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  if {[$block findNet ${name}_net] ne "NULL" || [$block findInst ${name}_net] ne "NULL"} {
+    error "final: net $name shares its name with a cell, and ${name}_net is taken"
+  }
+  $net rename ${name}_net
+  incr renamed
+}
+puts "final: $renamed nets renamed apart from cells of the same name"
+
 # database, DEF and netlist, ahead of extraction, which drops the router's patches
 write_db $flow_dir/final.odb
 write_def $flow_dir/final.def
