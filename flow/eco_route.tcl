@@ -287,7 +287,7 @@ foreach name [concat [lmap net $to_route {$net getName}] $rewired] {
     puts "eco route: open net $name"
   }
 }
-report_line $report "eco route: [llength $rewired] wired nets written differently, $markers violations after the router's last iteration"
+report_line $report "eco route: [llength $rewired] wired nets written differently, $markers violations after the router's first iteration"
 report_line $report "eco route: $missing nets without wire, $open of [expr {[llength $to_route] + [llength $rewired]}] nets written by the router open"
 if {$missing > 0 || !$complete || $open > 0} {
   close $report
