@@ -113,6 +113,25 @@ run 12     RTL         placement         +0.4      0          -5.7     n/a      
                        buffers (stopped  (estimate)           (FF,                           after two
                        in its router                          estimate)                      iterations
                        pass)
+run 14     RTL         placement         +0.3      0          -6.2     n/a       n/a         20,440     ``run14.rst``
+           4601a0c,                                           (FF,                           um2, 49%
+           flow                                               ideal)
+           45e0e2e     clock tree        -4.2      -0.02      +7.5     n/a       n/a         21,477
+           (tree                                              (FF)                           um2, 52%
+           8dc02db,    global route,     -28.7     -1.61      +5.5     0         n/a         21,727
+           final       two repair                             (FF)                           um2, 52%
+           accf561)    rounds
+                       detailed route    -37.6     n/a        -11.5    n/a       0
+                       (to the router's  (extracted)          (FF)                           after six
+                       own end)                                                              iterations
+                       ECO with          -16.3     -0.07      +5.1     n/a       0
+                       buffers           (extracted)          (FF)                           after three
+                                                                                             iterations
+                       sign-off          -16.3     -0.07      +5.3     n/a       1 short     15,221
+                       (FAIL: three                                              (VDD-VSS,   um2 of
+                       stale rows;                                               M8)         cells
+                       routing, lvs,
+                       slack open)
 =========  ==========  ================  ========  =========  =======  ========  ==========  =========  ============================
 
 Timing is at SS in ``func`` with 5% derates and 27 ps uncertainty, with

@@ -9,47 +9,36 @@ with their line numbers on a 32-bit AXI4-Stream. The core runs at 1.125 GHz
 (`clk`) and the AXI4-Lite register file at 562.5 MHz (`cfg_clk`), with eight
 echo-buffer SRAMs and one weight SRAM (`fakeram_256x64`).
 
-![routed layout, run 11](runs/run11_gds.png)
+![routed layout, run 14](runs/run14_gds.png)
 
-*Signal metals M2 to M7 and their vias in the GDS of run 11 (RTL 4601a0c,
-flow b9f977d): eight echo SRAMs in two rows of four at the centre and the
-weight SRAM at the south-west, under their wiring.*
+*Signal metals M2 to M7 and their vias in the GDS of run 14 (RTL 4601a0c,
+flow 45e0e2e with the final stage of accf561): eight echo SRAMs in two rows
+of four at the centre and the weight SRAM at the south-west, under their
+wiring.*
 
 ## Status
 
 Not signed off. The RTL, reference model and bench are complete at full size,
-and the RTL is frozen. The last sign-off is that of run 11
-(`runs/run11.rst`, flow b9f977d): `SIGNOFF FAIL` with 21 checks passing and
-six open, each in `signoff/pending` with its figure (routing 3,496 router
-violations after a capped route, drc 13 rules, lvs 122 shorts, slack -14.0
-ps setup and -1.9 ps hold, electrical 52 read-data slews, clocks 7 clock pins
-over 60 ps at TT and 56 of 141 port registers over 44.4 ps at SS).
+and the RTL is frozen. The last sign-off is that of run 14
+(`runs/run14.rst`, flow of commit 45e0e2e, final stage of commit accf561):
+`SIGNOFF FAIL` with 22 checks passing, drc, clocks and electrical failing
+only on their stale pending rows (nothing under them fails; the rows are
+now removed), and three open, each in `signoff/pending` with its figure:
 
-Run 12 (`runs/run12.rst`, flow of commit 02ddcb3) took the fixes for those
-misses through placement, the tree, global routing and detailed routing, and
-has not reached sign-off:
+- routing and lvs: one short, VDD to VSS on M8 at 4.185 2.970 um, where a
+  VDD rail stack's M8 pad stands inside a VSS M8 strap at the core's
+  south-west corner. Both routers (the routing stage and the ECO's pass)
+  ended with no violation. The grid stage now takes such stack shapes out
+  (commit after accf561); that grid has been built on run 14's netlist but
+  not routed or signed off.
+- slack: setup -16.3 ps at SS in `func` (8 of 35,902 endpoints, 0.072 ns in
+  all, worst `u_tx_delay.phase[4]` to `u_thread_ctl.pz_acc[12]`). Hold is
+  met (+5.3 ps).
 
-- placement for pin access: lane bands sized for 55% of the post-tree area
-  (0.53 to 0.55 at global route, run 11 0.58 to 0.60), one free site either
-  side of each cell in global placement, densest 20 um bin 0.70 at global
-  route (run 11 0.81); WNS +0.4 ps at placement.
-- the echo read-data drivers sized to x4 beside their capture registers: no
-  slew miss at global route (run 11: 14, and 52 at sign-off).
-- scan chains ordered by clock-gate group: 1,531 hold buffers after the
-  tree (run 11: 5,132), `make scan-shift` passing.
-- the root gates and `gate_open_reg` placed as one group, and the tree
-  without run 11's long-wire repair: no port register over 44.4 ps at SS
-  after the tree. The tree builder moved the root gates to their sinks and
-  the port-register moves overloaded one leaf (21 clock pins over 60 ps at
-  TT on the estimate), so the stage now holds the gates and gives moved
-  registers leaf buffers of their own: on run 12's placement no port
-  register over 44.4 ps at SS or FF and no clock pin over 50 ps at TT on
-  the estimate (`runs/cts_run12_trials.rst`), not yet routed.
-- global routing after two rounds: setup -24.5 ps (TNS -0.57 ns), hold -3.9
-  ps, no overflow at 23.3%.
-- detailed routing without a cap on the router's iterations: no violation
-  left after five iterations (27,631, 3,070, 1,644, 25, 0) in 87 minutes on
-  12 threads, 40.8 GB at most.
+Run 14 against run 11 (the last sign-off before it): drc passes (13 rules
+failed), electrical passes (52 read-data slews), clocks pass (clock-pin
+slew 54.9 ps at TT at most, no port register off the clk mean by more than
+44.4 ps), hold +5.3 ps (-1.9), shorts 1 (122), drop 0.85% (0.62%).
 
 RTL freeze: the RTL of commit 4601a0c, unchanged since, is frozen, with the
 outline of commit 2a57476: die 262.116 x 165.24 um (43,312 um2), core
@@ -93,51 +82,53 @@ Closed so far:
   if any net loses its wire (in the repair session 2,302 nets did). The
   sign-off run went through every check in both modes at every corner
   (`runs/run9.rst`); each miss stands in `signoff/pending` with its figure.
-- The drop (sign-off): 0.62% worst against 3% in run 11 (0.71% in run 9).
-- rtl (sign-off): run 11's layout proves equal to the RTL (76 of 76
-  outputs, 17,438 of 18,237 next states proved and the rest on 64 random
-  runs of 20,000 cycles).
-- Own checks on run 11's final database: all pass, idle power 3.8% of the
+- drc, electrical and clocks (sign-off, run 14): nothing under them fails;
+  the grid's redrawn stack shapes pass the deck on the windows it ran, the
+  echo read-data drivers at x4 leave no slew miss, and the tree of commit
+  8ea35d2 with ICGx5 root gates keeps every clock pin within 60 ps at TT
+  and the port registers within 44.4 ps of the clk mean at every corner.
+- Hold (sign-off, run 14): +5.3 ps, after the ECO's 7 hold buffers.
+- Detailed routing to no violation with the router's own convergence (run
+  14: six iterations, 95 minutes on 12 threads, 41.2 GB).
+- The drop (sign-off): 0.85% worst in run 14, with the 9,201 M8-M9 stack
+  cuts under the strap arrays left out (0.62% in run 11, 3% allowed).
+- rtl (sign-off): run 14's layout compares equal to the RTL; 799 of 55,326
+  compare points rest on 20,000 random cycles rather than a proof (the
+  command's own note; `scan_en` = 0, scan outputs not compared).
+- Own checks on run 14's final database: all pass, idle power 3.3% of the
   workload's (at most 15%).
 - Own checks for what sign-off does not measure (`checks.mk`): four-state
   simulation after reset (RTL and netlists), lane slice report, SLVT share,
   idle against sustained power; each is seen to fail on a spoiled input.
 
 Open:
-- Routing: run 12 routed to no violation with the router's own
-  convergence, but no sign-off has read a routed layout of the current
-  flow; routing, drc and lvs stay open in `signoff/pending` until one does.
-- Supply grid DRC: the power grid stage redraws the stack shapes that run
-  11's grid left failing (V7.M7.EN.1, V8.W.1, M5.W.3); applied to run 11's
-  final database it cleared all three in sign-off's deck, and run 12 is laid
-  out with it, but no sign-off has read a layout built with it yet. Without
-  the 9,201 rail-stack M8-M9 cuts under the straps' arrays, the flow's own
-  drop estimate at global route (FF, default activity, every M9 strap fed)
-  reads 3.58% on VDD and 3.62% on VSS for run 12 against 3.31% and 3.36% for
-  run 11; sign-off's drop with them left out is not measured (run 11: 0.62%).
-- Timing: extracted after routing, run 12 reads setup -33.0 ps and hold
-  -11.9 ps (8.5 and 8.0 ps worse than its last global route). The ECO after
-  routing swapped thresholds only (`ECO_ROUTE=0`, the default then). The ECO with
-  buffers (`ECO_ROUTE=1`) repaired run 12 to setup -14.3 ps and hold +5.1 ps
-  on its own estimate with 57 new and 23 resized cells, but its router pass
-  was stopped after two iterations (48 minutes on 12 threads, 44 GB) with
-  2,875 violations, almost all M1 and M2 spacing between existing pin
-  shapes and the rails away from the changed cells, whose cause is not
-  known (`runs/run12.rst`, `runs/eco_trial.rst`). Setup repair stops on the
-  thread unit's paths (`u_thread_ctl.floor_branch`).
-- Clock tree: the stage of commit 8ea35d2 (gates held, leaf buffers for the
-  moved port registers) ran whole on run 12's placement: no port register
-  over 44.4 ps at SS or FF, setup -2.9 ps and hold +9.6 ps after repair,
-  1,063 hold buffers, and no clock pin over 50 ps at TT on the estimate of
-  the same tree's trial. At global route (round 1 of 2) it read setup -21.3
-  ps and hold +4.1 ps (run 12's tree: -40.2 and -2.6 ps), but each held
-  root gate (`ICGx1`) drives an unbuffered wire to its tree, 12 pins over
-  the 320 ps slew limit at SS (worst 436.7 ps); routing and sign-off of this
-  tree are not yet run.
-- The root gates' enable path: by design a few microns long from commit
-  8ea35d2 on (the gates held beside `gate_open_reg`); in run 12, whose tree
-  moved the gates, its least slack at global route was +35.8 ps
-  (`u_gate_sum.u_icg`).
+- The supply short (routing, lvs): the grid stage's new step
+  (`drop_crossed_stack_shapes` in `flow/grid.tcl`) is not yet in a routed
+  or signed-off run.
+- Setup (slack), -16.3 ps at sign-off in run 14. The global-route repair
+  meets its margin on its own estimate (round 2: +10.1 ps) and read -28.7
+  ps once routed again, since it times the nets it changes on the
+  placement estimate; extraction after routing cost another 8.9 ps, and the
+  ECO's 143 threshold swaps took -37.6 ps back to -16.3 ps. With 5% derates
+  on about 500 ps of clock insertion, a path between two gated trees loses
+  about 50 ps to the derates alone (`runs/run14.rst`). Neither is mended
+  yet.
+- The ECO with buffers (`ECO_ROUTE=1`, now the default): its setup repair is
+  threshold swaps only, since buffers and clones that it times without wire
+  routed far worse than estimated on run 12 (-106.0 ps,
+  `runs/eco_ndr_trial.rst`); its router session takes the clock nets'
+  non-default rules off, which removed the markers that had stopped run
+  12's pass. In run 14 it added 15 buffers, routed its 30 nets in three
+  iterations (20 minutes, 12 threads) and left hold at +5.1 ps.
+- The tree stage names each port-register leaf buffer and its net alike
+  (`port_leaf_N`); the final stage renames such nets (`_net`), since the
+  netlist reader stops on them. The tree stage itself is not yet changed.
+- The ECO's report line says "after the router's first iteration" where it
+  prints the router's last count; it is left as it is until the stage runs
+  again, since a change to the script redoes the stage.
+- The root gates' enable path: by design a few microns long (the gates held
+  beside `gate_open_reg`); least slack +173.4 ps at global route in run 14
+  (`u_gate_sum.u_icg`, ICGx5).
 - Mutants that survive: two, and neither can change a port. Bit 13 of the
   top's base delay line (`lane_base_q`) inverted moves every base of an
   emission by the same 8,192 words. A lane uses its word index only in bits 4
@@ -164,19 +155,19 @@ Open:
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.125 GHz at SS with OCV | WNS +0.3 ps, TNS 0 after placement (ideal clocks); -9.2 ps after the clock tree; -25.8 ps (TNS -0.97 ns) at global route after two repair rounds; -30.6 ps on extracted parasitics after routing, -14.0 ps after the ECO's threshold swaps; sign-off: -14.0 ps at SS in `func`, 25 of 35,903 endpoints, 0.157 ns in all (`u_thread_ctl.candidate_zone[2]` to `slot_need[108]`); `shift` meets setup | run 11, flow b9f977d |
-| AXI4-Lite clock | 562.5 MHz, synchronous | timed together with `clk`; port registers of `cfg_clk` within 27.5 ps of its mean at sign-off (bar 88.9 ps) | run 11 |
+| core clock | 1.125 GHz at SS with OCV | WNS +0.3 ps after placement (ideal clocks); -4.2 ps after the clock tree; -28.7 ps (TNS -1.61 ns) at global route after two repair rounds; -37.6 ps on extracted parasitics after routing, -16.3 ps after the ECO; sign-off: -16.3 ps at SS in `func`, 8 of 35,902 endpoints, 0.072 ns in all (`u_tx_delay.phase[4]` to `u_thread_ctl.pz_acc[12]`) | run 14, flow 45e0e2e |
+| AXI4-Lite clock | 562.5 MHz, synchronous | timed together with `clk`; the clocks check passes at sign-off (port registers of both clocks within the bar) | run 14 |
 | throughput | 0.65 taps per lane-cycle (5.2 at 8 lanes) | 4.745 taps per cycle at 6 lanes, 0.79 per lane | bench `+test=workload`, 2a57476; sign-off goals, run 11 |
-| size | about 50,000 instances | 88,015 cells after synthesis (arrays mapped word by word); 100,224 cells placed and 15,225 um2 of cells at sign-off, 52.4% with the macros | run 11 |
+| size | about 50,000 instances | 88,006 cells after synthesis (arrays mapped word by word); 99,500 cells placed and 15,221 um2 of cells at sign-off, 52.4% with the macros | run 14 |
 | outline | 1.6:1, long side east-west, 48% | frozen core 257.796 x 160.92 um, 1.602:1, 48.1% at the floorplan | run 11 (outline of commit 2a57476) |
 | pins | echo west, output east, AXI4-Lite and pulse south | 251 pins on their edges | run 6 |
-| SLVT share | at most 25% of cells | 2.06% of 100,224 cells after the ECO's swaps (own check on the final database) | run 11 |
-| routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply straps on M8 and M9; run 12: global routing with no overflow (23.3%), detailed routing to no violation in five iterations (87 minutes); run 11's sign-off read 3,496 left by a capped route | run 12, run 11 |
-| lane registers | in their bands, ordered by bit | 3,024 registers in band and in bit order on the final database (own check) | run 11 |
-| hold at FF | met | +7.9 ps after the clock tree; +1.2 ps at global route after two rounds; -5.0 ps on extracted parasitics after routing (the swap-only ECO adds no buffers); sign-off: -1.9 ps at FF in both modes (3 endpoints, worst the scan link `u_thread_ctl.slot_px[83]` to `lane_first_q[6][1]/SI`), met at TT and SS | run 11 |
-| static IR drop | 3% per rail | sign-off: 0.62% worst (VSS, 4.35 mV), 0.57% on VDD, static, with the M9 straps as ideal supplies | run 11 |
-| idle power | 15% of the sustained figure | 3.8%: 1.250 mW of standard cells idle against 32.670 mW on the workload, both at TT from bench activity (own check on the final database; macros apart) | run 11 |
-| clock-pin slew | 60 ps at TT (sign-off's limit for ASAP7) | sign-off, run 11: 7 of 17,440 clock pins over, worst 70.8 ps; the tree stage of commit 8ea35d2 on run 12's placement: none over 50 ps on the placement estimate (worst 49.0 ps), not yet routed | run 11; trial on run 12 |
+| SLVT share | at most 25% of cells | 1.70% of 99,500 cells (own check on the final database) | run 14 |
+| routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply straps on M8 and M9; global routing with no overflow (23.8%), detailed routing to no violation in six iterations (95 minutes), the ECO's pass to none in three; sign-off traces one VDD-VSS short on M8 (grid) | run 14 |
+| lane registers | in their bands, ordered by bit | 3,024 registers in band and in bit order on the final database (own check) | run 14 |
+| hold at FF | met | +7.5 ps after the clock tree; +5.5 ps at global route after two rounds; -11.5 ps on extracted parasitics after routing, +5.1 ps after the ECO's 7 hold buffers; sign-off: +5.3 ps | run 14 |
+| static IR drop | 3% per rail | sign-off: 0.85% worst, static, with the M9 straps as ideal supplies and the 9,201 M8-M9 stack cuts under the strap arrays left out | run 14 |
+| idle power | 15% of the sustained figure | 3.3%: 1.080 mW of standard cells idle against 33.070 mW on the workload, both at TT from bench activity (own check on the final database; macros apart) | run 14 |
+| clock-pin slew | 60 ps at TT (sign-off's limit for ASAP7) | sign-off: 54.9 ps at most | run 14 |
 | scan | 16 balanced chains | 16 chains of 1,089 to 1,090 flops, one lockup latch | run 11; shift simulation in CI |
 
 ## Using the repository
