@@ -295,7 +295,9 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
   foreach {net_name names} $leaves {
-    set leaf_net [odb::dbNet_create $block port_leaf_$leaf_count]
+    # net and buffer are named apart: a Verilog module cannot hold a net and
+    # a cell of one name (run 14's netlist, see the final stage)
+    set leaf_net [odb::dbNet_create $block port_leaf_net_$leaf_count]
     $leaf_net setSigType CLOCK
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] port_leaf_$leaf_count]
     [$buffer findITerm A] connect [$block findNet $net_name]
