@@ -196,10 +196,12 @@ The short lies where a VDD rail stack (M7 at 4.169-4.201 um, M8 pad
 4.091-4.279 x 2.950-2.990 um) stands inside a VSS M8 strap (2.535-51.735 x
 2.535-3.135 um, cut short by the weight SRAM's halo) at the core's
 south-west corner. The core grid builds its rail stacks up to M9 without
-the mesh grid's M8 straps. The grid stage now takes out any stack shape
-that overlaps a strap of the other supply on its layer, with the vias that
-touch it (commit of this record); that stage was run on run 14's scan
-netlist (below), not through routing and sign-off.
+the mesh grid's M8 straps. A grid step that takes out every stack shape
+overlapping a strap of the other supply on its layer, with the vias that
+touch it, was run on run 14's scan netlist and had not finished its search
+after 10 minutes (Tcl over 297,172 VDD shapes, 178,452 of them vias), so it
+is not in the flow. Why the same crossing shorts only at this corner, and
+not wherever a rail stack meets the other supply's M8 strap, was not found.
 
 The own checks all passed: four-state simulation after reset (RTL,
 synthesized netlist, final database), lane slices (3,024 registers in

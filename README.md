@@ -28,9 +28,8 @@ now removed), and three open, each in `signoff/pending` with its figure:
 - routing and lvs: one short, VDD to VSS on M8 at 4.185 2.970 um, where a
   VDD rail stack's M8 pad stands inside a VSS M8 strap at the core's
   south-west corner. Both routers (the routing stage and the ECO's pass)
-  ended with no violation. The grid stage now takes such stack shapes out
-  (commit after accf561); that grid has been built on run 14's netlist but
-  not routed or signed off.
+  ended with no violation. The grid stage does not yet mend this (see
+  Open).
 - slack: setup -16.3 ps at SS in `func` (8 of 35,902 endpoints, 0.072 ns in
   all, worst `u_tx_delay.phase[4]` to `u_thread_ctl.pz_acc[12]`). Hold is
   met (+5.3 ps).
@@ -102,9 +101,13 @@ Closed so far:
   idle against sustained power; each is seen to fail on a spoiled input.
 
 Open:
-- The supply short (routing, lvs): the grid stage's new step
-  (`drop_crossed_stack_shapes` in `flow/grid.tcl`) is not yet in a routed
-  or signed-off run.
+- The supply short (routing, lvs): the core grid builds its rail stacks to
+  M9 without the mesh grid's M8 straps. A grid step that takes out every
+  stack shape crossing a strap of the other supply, with the vias touching
+  it, was tried on run 14's scan netlist and had not finished its search
+  (Tcl over about 300,000 supply shapes a net) after 10 minutes, so it was
+  not committed; why the same crossing gives a short only at this one
+  corner was not found.
 - Setup (slack), -16.3 ps at sign-off in run 14. The global-route repair
   meets its margin on its own estimate (round 2: +10.1 ps) and read -28.7
   ps once routed again, since it times the nets it changes on the
@@ -122,7 +125,7 @@ Open:
   iterations (20 minutes, 12 threads) and left hold at +5.1 ps.
 - The tree stage names each port-register leaf buffer and its net alike
   (`port_leaf_N`); the final stage renames such nets (`_net`), since the
-  netlist reader stops on them. The tree stage itself is not yet changed.
+  netlist reader stops on them. The tree stage now names the nets `port_leaf_net_N` (not yet run).
 - The ECO's report line says "after the router's first iteration" where it
   prints the router's last count; it is left as it is until the stage runs
   again, since a change to the script redoes the stage.
