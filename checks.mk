@@ -7,9 +7,9 @@ OWN_SPEF ?= $(wildcard $(FLOW_DIR)/final.spef)
 VIEWS = openroad -no_init -exit -threads 2
 VIEWS_SPEF ?= $(wildcard $(FLOW_DIR)/final.spef)
 
-.PHONY: own_checks own_xprop own_slices own_slvt own_idle_power own_spoiled views handoff own_views own_views_spoiled
+.PHONY: own_checks own_xprop own_slices own_slvt own_idle_power own_utilization own_spoiled views handoff own_views own_views_spoiled
 
-own_checks: own_xprop own_slices own_slvt own_idle_power
+own_checks: own_xprop own_slices own_slvt own_idle_power own_utilization
 
 # four-state run after reset, on the rtl, the synthesized netlist and the final database
 own_xprop:
@@ -27,11 +27,16 @@ own_slvt:
 own_idle_power:
 	bash tests/signoff_own/idle_power.sh $(OWN_DB) $(OWN_SPEF)
 
+# standard cells and macros over the core, beside the placed database's figure
+own_utilization:
+	OWN_DB=$(OWN_DB) openroad -no_init -exit -threads 1 tests/signoff_own/utilization.tcl
+
 # each check fails on a spoiled input
 own_spoiled:
 	CHECK_DB=$(OWN_DB) bash tests/flow/test_own_slvt.sh
 	NETLIST=$(FLOW_DIR)/synth.v bash tests/flow/test_own_xprop.sh
 	POWER_DESIGN=$(OWN_DB) bash tests/flow/test_own_idle_power.sh
+	! OWN_DB=$(FLOW_DIR)/missing.odb openroad -no_init -exit -threads 1 tests/signoff_own/utilization.tcl
 
 # hand-off views of the final database, all in HANDOFF_DIR: the GDS, the
 # abstract LEF, the netlist, the SPEF (routed database only), the SDC of each

@@ -70,9 +70,9 @@ proc cell_power {name vcd} {
     dict set values $group $total
   }
   set cells [expr {[dict get $values Total] - [dict get $values Macro] - [dict get $values Pad]}]
-  puts [format "%s: standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f), macros %.3f mW" $name \
+  puts [format "%s: standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f), macros %.3f mW, total %.3f mW" $name \
     [expr {1e3 * $cells}] [expr {1e3 * [dict get $values Sequential]}] [expr {1e3 * [dict get $values Combinational]}] \
-    [expr {1e3 * [dict get $values Clock]}] [expr {1e3 * [dict get $values Macro]}]]
+    [expr {1e3 * [dict get $values Clock]}] [expr {1e3 * [dict get $values Macro]}] [expr {1e3 * [dict get $values Total]}]]
   return $cells
 }
 
