@@ -36,14 +36,22 @@ set block [ord::get_db_block]
 set_dont_use $dont_use
 source [file join [file dirname [info script]] rc.tcl]
 set_routing_layers -signal M2-M7 -clock M4-M7
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 
 proc read_both {spef} {
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
+
+# The SDC counts port budgets from the register nearest the mean clock
+# arrival, chosen on the parasitics that are loaded when it is read, as
+# sign-off reads it after extraction. Read ahead of the SPEF, it took a
+# register chosen on wireless clock nets, 2.0 ps early at SS and 4.3 ps late
+# at FF once wired on run 16's tree database. The SPEF is read again after
+# the SDC, whose port loads are timed wrongly until then.
+read_both $flow_dir/$in_spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # a slack in ps, or "none" where no path is timed
 proc slack_text {value} {
@@ -239,11 +247,32 @@ foreach inst [$block getInsts] {
   }
 }
 join_bands $block eco
+set wanted [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set wanted [$inst getName] [$inst getLocation]
+  }
+}
 detailed_placement -max_displacement {200 40}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# how far legalization took the new and resized cells from where repair put them
+set dbu [$block getDbUnitsPerMicron]
+set far {}
+dict for {name location} $wanted {
+  lassign $location x0 y0
+  lassign [[$block findInst $name] getLocation] x1 y1
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  if {$distance > 5.0} {
+    lappend far [list $name $distance]
+  }
+}
+set far [lsort -real -decreasing -index 1 $far]
+report_line $report [format "eco: legalization moved %d of %d new or resized cells over 5 um%s" [llength $far] [dict size $wanted] \
+  [expr {[llength $far] ? [format ", at most %.1f um (%s)" [lindex $far 0 1] [lindex $far 0 0]] : ""}]]
 
 # changed cells: new, resized or moved; a threshold swap alone is not a change
 set added 0

@@ -304,6 +304,9 @@ source [file join [file dirname [info script]] rc.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/eco_out.spef
+# the SDC read on the routed parasitics, as in flow/eco.tcl
+read_spef -corner slow $flow_dir/eco_out.spef
+read_spef -corner fast $flow_dir/eco_out.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -42,13 +42,16 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $flow_dir/final.v
 
 # timing on extracted parasitics, each corner reading its own copy
+# the SDC read on the extracted parasitics, as in flow/eco.tcl
 source [file join [file dirname [info script]] rc.tcl]
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/final.spef
+read_spef -corner slow $flow_dir/final.spef
+read_spef -corner fast $flow_dir/final.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 read_spef -corner slow $flow_dir/final.spef
 read_spef -corner fast $flow_dir/final.spef
 
