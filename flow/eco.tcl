@@ -207,10 +207,13 @@ if {$reroute eq "0" || $final} {
 # Nets that a repair changes lose their extracted parasitics and are timed
 # without wire (EST-0027). The placement estimate that the global-route
 # rounds put under the SPEF stops setup repair here with GRT-0703, once the
-# global router's incremental state is on, so the margins stand in for the
-# wire: slew 20%, since run 11's echo read-data nets read 388 ps on an
-# estimate and 464 ps extracted, and hold 5 ps, about what the flow's
-# extraction reads below sign-off (-5.0 against -1.9 ps on run 11).
+# global router's incremental state is on. Hold keeps a margin of 5 ps,
+# about what the flow's extraction reads below sign-off (-5.0 against -1.9
+# ps on run 11). Slew and capacitance are repaired at their limits: the
+# parasitics here are extracted, and a buffer that splits a net is itself
+# timed without wire. On run 15, with a 20% slew margin on a database that
+# met every limit, the session added 12 cells, and its router pass left 15
+# slew misses in u_thread_ctl (up to 350 ps at FF against 320 ps).
 #
 # Setup is repaired by threshold swaps alone. Moves that make new wires are
 # timed here without them: on run 12 the full setup repair read -14.3 ps on
@@ -223,7 +226,7 @@ if {$reroute eq "0" || $final} {
 # routed result.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 0 -cap_margin 0
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap \
   -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
