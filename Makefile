@@ -63,7 +63,7 @@ STITCH_INPUTS = $(FLOW_DIR)/place.odb flow/scan_stitch.tcl flow/bands.tcl flow/p
 CTS_INPUTS = $(FLOW_DIR)/stitch.odb $(SDC) flow/cts.tcl flow/bands.tcl flow/sram_clock.tcl flow/rc.tcl flow/liberty.tcl flow/platform.tcl
 GROUTE_INPUTS = $(FLOW_DIR)/cts.odb $(SDC) flow/groute.tcl flow/groute_common.tcl flow/groute_repair.tcl flow/bands.tcl flow/rc.tcl flow/liberty.tcl flow/platform.tcl
 ROUTE_INPUTS = $(FLOW_DIR)/groute.odb flow/route.tcl flow/platform.tcl
-ECO_INPUTS = $(FLOW_DIR)/route.odb $(SDC) flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/extract.tcl flow/bands.tcl flow/rc.tcl flow/liberty.tcl flow/platform.tcl
+ECO_INPUTS = $(FLOW_DIR)/route.odb $(SDC) flow/eco_clock.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/extract.tcl flow/bands.tcl flow/rc.tcl flow/liberty.tcl flow/platform.tcl
 FILL_INPUTS = $(FLOW_DIR)/eco.odb flow/fill.tcl flow/platform.tcl
 FINAL_INPUTS = $(FLOW_DIR)/fill.odb $(SDC) flow/final.tcl flow/sram_clock.tcl flow/rc.tcl flow/liberty.tcl flow/platform.tcl
 GDS_INPUTS = $(FLOW_DIR)/final.odb flow/stream_gds.py
@@ -155,11 +155,14 @@ $(FLOW_DIR)/route.odb: $(STAMPS)/route.sha
 # timing ECO on the routed database; passes it through when nothing misses.
 # The routing session runs again, up to three times in all, while it leaves
 # eco_retry behind (a pin without access point, see flow/eco_route.tcl).
-# After the router pass, a final round of threshold swaps on its extracted
-# parasitics (ECO_PASS=final) keeps every wire.
+# Clock leaf nets over 55 ps of slew at TT are split in the repair session
+# (flow/eco_clock.tcl lists them). After the router pass, a final round of
+# threshold swaps on its extracted parasitics (ECO_PASS=final) keeps every
+# wire.
 $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sha
 	EXTRACT_DB=$(FLOW_DIR)/route.odb EXTRACT_SPEF=$(FLOW_DIR)/eco_in.spef \
 	  $(TIME) $(FLOW_DIR)/eco_extract.time $(OPENROAD) -log $(FLOW_DIR)/eco_extract.log flow/extract.tcl
+	$(OPENROAD) -log $(FLOW_DIR)/eco_clock.log flow/eco_clock.tcl
 	$(TIME) $(FLOW_DIR)/eco.time $(OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl
 	if [ "$(ECO_ROUTE)" = 0 ]; then \
 	  if [ -f $(FLOW_DIR)/eco_swaps.txt ]; then $(OPENROAD) -log $(FLOW_DIR)/eco_apply.log flow/eco_apply.tcl; fi; \
@@ -169,6 +172,7 @@ $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sha
 	    [ -f $(FLOW_DIR)/eco_retry ] || exit 1; \
 	  done; \
 	  test -f $(FLOW_DIR)/eco.odb || exit 1; \
+	  ECO_PASS=final $(OPENROAD) -log $(FLOW_DIR)/eco_clock_final.log flow/eco_clock.tcl || exit 1; \
 	  ECO_PASS=final $(TIME) $(FLOW_DIR)/eco_final.time $(OPENROAD) -log $(FLOW_DIR)/eco_final.log flow/eco.tcl || exit 1; \
 	  if [ -f $(FLOW_DIR)/eco_swaps_final.txt ]; then \
 	    ECO_PASS=final $(OPENROAD) -log $(FLOW_DIR)/eco_apply_final.log flow/eco_apply.tcl || exit 1; fi; \

@@ -82,7 +82,7 @@ if {$final} {
   set report [open $flow_dir/eco.rpt a]
 } else {
   file delete -force $flow_dir/eco_repaired.odb $flow_dir/$swaps_file
-  set report [open $flow_dir/eco.rpt w]
+  set report [open $flow_dir/eco.rpt a]
 }
 
 read_both $flow_dir/$in_spef
@@ -98,7 +98,16 @@ if {$final && $setup >= 0} {
   close $report
   exit
 }
-if {!$final && !$force && $setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
+# clock leaf nets to split, from flow/eco_clock.tcl
+set clock_nets {}
+if {!$final && [file exists $flow_dir/eco_clock_nets.txt]} {
+  set file [open $flow_dir/eco_clock_nets.txt]
+  while {[gets $file line] >= 0} {
+    lappend clock_nets [lindex $line 0]
+  }
+  close $file
+}
+if {!$final && !$force && $setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && [llength $clock_nets] == 0} {
   report_line $report "eco: nothing to mend, database unchanged"
   close $report
   file copy -force $flow_dir/route.odb $flow_dir/eco.odb
@@ -133,6 +142,96 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set pins_before [$net getName] [net_pins $net]
   }
+}
+
+# clock leaf nets over the slew limit
+# Each listed net's sinks are parted in two groups by position (two-means
+# from its nearest and its farthest sink). The group farther from the
+# driver moves to a copy of the driver at its centre, fed from the
+# driver's own input net, so that it stays at the same depth of the tree.
+# A net whose groups lie within 15 um of each other, or that a clock gate
+# drives, is left as it is.
+proc position {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+proc centre {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+set clock_splits 0
+set dbu [$block getDbUnitsPerMicron]
+foreach name $clock_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || $reroute eq "0"} {
+    report_line $report "eco clock: $name not split"
+    continue
+  }
+  set driver [$net getFirstOutput]
+  set driver_inst [$driver getInst]
+  set source_net NULL
+  set inputs 0
+  foreach iterm [$driver_inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+      set source_net [$iterm getNet]
+      set source_pin [[$iterm getMTerm] getName]
+    }
+  }
+  # only a buffer is copied; a clock gate's copy would need its enable
+  if {$inputs != 1} {
+    set source_net NULL
+  }
+  set driver_at [position $driver]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lappend sinks $iterm
+    }
+  }
+  set points [lmap iterm $sinks {position $iterm}]
+  set near [lindex [lsort -real -index 1 [lmap point $points {list $point [distance $point $driver_at]}]] 0 0]
+  set far [lindex [lsort -real -index 1 [lmap point $points {list $point [distance $point $driver_at]}]] end 0]
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set near_group {}
+    set far_group {}
+    foreach iterm $sinks point $points {
+      if {[distance $point $far] < [distance $point $near]} {
+        lappend far_group $iterm
+      } else {
+        lappend near_group $iterm
+      }
+    }
+    set near [centre [lmap iterm $near_group {position $iterm}]]
+    set far [centre [lmap iterm $far_group {position $iterm}]]
+  }
+  if {$source_net eq "NULL" || [llength $far_group] == 0 || [llength $near_group] == 0 ||
+      [distance $near $far] < 15.0 * $dbu} {
+    report_line $report "eco clock: $name not split"
+    continue
+  }
+  set copy_net [odb::dbNet_create $block eco_clock_net_$clock_splits]
+  $copy_net setSigType CLOCK
+  set copy [odb::dbInst_create $block [$driver_inst getMaster] eco_clock_$clock_splits]
+  [$copy findITerm $source_pin] connect $source_net
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+  foreach iterm $far_group {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {round([lindex $far 0])}] [expr {round([lindex $far 1])}]
+  $copy setPlacementStatus PLACED
+  report_line $report [format "eco clock: %s split, %d of %d sinks onto eco_clock_%d at %.1f %.1f um" $name \
+    [llength $far_group] [llength $sinks] $clock_splits [expr {[lindex $far 0] / $dbu}] [expr {[lindex $far 1] / $dbu}]]
+  incr clock_splits
 }
 
 # ECO_ROUTE=0 repairs setup only by swapping cells between threshold
