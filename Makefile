@@ -26,7 +26,7 @@ STAMPS = $(FLOW_DIR)/stamps
 OPENROAD = openroad -no_init -exit -threads 4
 TIME = /usr/bin/time -f '%e s, %M KB' -o
 
-.PHONY: all synth scan floorplan pdn gplace place stitch cts groute route eco fill final gds signoff scan-shift pin-table clock-insertion clock-insertion-spoiled route-window grid-trial grid-drc-trial ir-estimate density-report picture gds-picture clean-flow mutant-proofs FORCE
+.PHONY: all synth scan floorplan pdn gplace place stitch cts groute route eco fill final gds signoff scan-shift pin-table clock-insertion clock-insertion-spoiled route-window grid-trial grid-drc-trial ir-estimate density-report picture floorplan-picture gds-picture clean-flow mutant-proofs FORCE
 .DELETE_ON_ERROR:
 all: gds
 
@@ -281,6 +281,17 @@ density-report:
 picture: $(FLOW_DIR)/place.odb
 	PICTURE_DB=$(FLOW_DIR)/place.odb PICTURE_BOXES=$(FLOW_DIR)/boxes.txt $(OPENROAD) flow/picture_dump.tcl
 	python3 flow/picture.py $(FLOW_DIR)/boxes.txt $(FLOW_DIR)/place.png
+
+# floorplan picture for the README: cells coloured by unit, lane bands, SRAMs
+# and the signal wires drawn faint, from FLOORPLAN_PICTURE_DB (a placed
+# database can be given, and is drawn without wires)
+FLOORPLAN_PICTURE_DB ?= $(FLOW_DIR)/final.odb
+floorplan-picture:
+	mkdir -p $(FLOW_DIR)
+	PICTURE_DB=$(FLOORPLAN_PICTURE_DB) PICTURE_BOXES=$(FLOW_DIR)/floorplan_boxes.txt \
+	  openroad -no_init -exit -threads 1 flow/floorplan_picture_dump.tcl
+	$(PYTHON_EXE) flow/floorplan_picture.py $(FLOW_DIR)/floorplan_boxes.txt $(FLOW_DIR)/floorplan.png \
+	  $(notdir $(FLOORPLAN_PICTURE_DB))
 
 # layout picture of the streamed GDS (Python with the klayout module): the
 # signal metals M2 to M7 and their vias, in the platform's colours; the rails,
