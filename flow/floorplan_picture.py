@@ -31,7 +31,7 @@ for unit, label, colour in [
     legend.append((label, [colour]))
 colours["other"] = 0xa0a0a0
 wire_colour = np.array([30, 30, 50], float)
-wire_alpha = 0.05
+wire_shade = 0.2
 
 
 def rgb(colour):
@@ -82,9 +82,11 @@ for unit, (x0, y0, x1, y1) in cells:
 palette = np.array([rgb(colours[unit]) for unit in units] + [[255, 255, 255]], float)
 image = palette[index].reshape(rows, oversample, columns, oversample, 3).mean(axis=(1, 3))
 
-# Every wire is drawn at a low alpha. The alpha is applied per pixel from the
-# wire length that crosses it, because a routed block has several pixel
-# lengths of wire on every pixel and lines would cover the cells.
+# Every wire is drawn at one low alpha, applied per pixel from the number of
+# wires that cross it, because a routed block has several wires on every
+# pixel and lines would cover the cells. The alpha is chosen so that an
+# average pixel under wires is shaded by wire_shade, which keeps the cells
+# legible whatever the wire density.
 if wires:
     segments = np.array(wires)
     horizontal = segments[:, 2] - segments[:, 0] >= segments[:, 3] - segments[:, 1]
@@ -99,9 +101,10 @@ if wires:
     np.add.at(along_y, (np.clip(((die_y1 - y1) * scale).astype(int), 0, rows), column), 1)
     np.add.at(along_y, (np.clip(((die_y1 - y0) * scale).astype(int), 0, rows), column), -1)
     crossings = along_x.cumsum(axis=1)[:, :columns] + along_y.cumsum(axis=0)[:rows]
+    wire_alpha = 1 - (1 - wire_shade) ** (1 / crossings[crossings > 0].mean())
     opacity = 1 - (1 - wire_alpha) ** crossings[:, :, None]
     image = image * (1 - opacity) + wire_colour * opacity
-    routing = f"signal wires M2 to M7 at {wire_alpha:.0%} each"
+    routing = f"signal wires M2 to M7 at {wire_alpha:.1%} alpha each"
 else:
     routing = "no routing in the database"
 print(f"picture: {len(wires)} wire segments, {routing}")
