@@ -23,6 +23,12 @@ case $mutation in
     ;;
 esac
 
+# the survivors are proved, the spoiled inputs only need a counterexample
+case $mutation in
+  third_last | lane_base) task=prove ;;
+  *) task=twin ;;
+esac
+
 # mutated copies
 case $mutation in
   third_last)
@@ -41,18 +47,45 @@ case $mutation in
   lane_base_any)
     # spoiled input: the base may change while the lane still holds tags
     sed -i '/assume (issue_base\[13\] == held_bit);/d' "$out/lane_base_miter.sv"
-    ! grep -q 'assume' "$out/lane_base_miter.sv"
+    ! grep -q 'assume (' "$out/lane_base_miter.sv"
     ;;
 esac
 
 cd "$out"
 status=0
-/usr/bin/time -f '%e s, %M KB' -o time.txt timeout "${PROOF_SECONDS:-3600}" sby -f -j 1 "$job.sby" > sby.log 2>&1 || status=$?
-echo "$mutation: $(tail -n 1 time.txt), sby exit $status"
-grep 'summary\|DONE' sby.log | tail -n 4
+/usr/bin/time -f '%e %M' -o time.txt timeout "${PROOF_SECONDS:-3600}" sby -f -j 1 "$job.sby" "$task" > sby.log 2>&1 || status=$?
+read -r seconds kilobytes < <(tail -n 1 time.txt)
+engine=$(grep -m 1 -o 'engine_0: [a-z].*' sby.log | sed 's/^engine_0: //' || true)
+log=${job}_$task/logfile.txt
+
 if grep -q 'DONE (PASS' sby.log; then
-  exit 0
+  verdict=proved
+  code=0
 elif grep -q 'DONE (FAIL' sby.log; then
-  exit 1
+  verdict=counterexample
+  code=1
+else
+  verdict=undecided
+  code=3
 fi
-exit 3
+if [ "$status" -eq 124 ]; then
+  verdict="timed out after ${PROOF_SECONDS:-3600} s"
+  code=3
+fi
+
+# depth of the proof, or how far it got
+if [ "$code" -eq 1 ]; then
+  reached=$(grep -o 'failed assertion [^ ]* at [^ ]* step [0-9]*' sby.log | sed 's/ at [^ ]*//' | paste -sd ',' - || true)
+elif grep -q 'successful proof by k-induction' sby.log; then
+  reached="k-induction depth $(sed -n "s/^$task: depth //p" "$job.sby")"
+elif grep -q 'pdr' <<< "$engine"; then
+  reached="pdr $(grep -o 'frame [0-9]*' sby.log | tail -n 1 || true)"
+elif grep -q 'bmc3' <<< "$engine"; then
+  reached="bmc frame $(grep -o 'engine_0: *[0-9]* +' sby.log | tail -n 1 | grep -o '[0-9]*' || true)"
+else
+  reached="step $(grep -o 'assertions in step [0-9]*' "$log" 2>/dev/null | tail -n 1 | grep -o '[0-9]*$' || true)"
+fi
+
+echo "$mutation: $verdict, $seconds s, $((kilobytes / 1024)) MB, $engine, $reached"
+grep 'DONE' sby.log | tail -n 1
+exit "$code"
