@@ -58,9 +58,12 @@ read -r seconds kilobytes < <(tail -n 1 time.txt)
 engine=$(grep -m 1 -o 'engine_0: [a-z].*' sby.log | sed 's/^engine_0: //' || true)
 log=${job}_$task/logfile.txt
 
-if grep -q 'DONE (PASS' sby.log; then
+if grep -q 'DONE (PASS' sby.log && [ "$task" = prove ]; then
   verdict=proved
   code=0
+elif grep -q 'DONE (PASS' sby.log; then
+  verdict="no counterexample within depth $(sed -n "s/^$task: depth //p" "$job.sby")"
+  code=3
 elif grep -q 'DONE (FAIL' sby.log; then
   verdict=counterexample
   code=1
