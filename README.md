@@ -146,8 +146,9 @@ Open:
   It names them `rtl/grumium_bf.sv:540: bit 13 of 'lane_base_q[stage - 1]'
   inverted` (the copy from stage 3 to stage 4 of the base delay line) and
   `rtl/bf_tx_delay.sv:332: u_tx_delay.third_last inverted`. Its own proof
-  of each was undecided. No bench case was written for either, because the
-  reasoning below finds no port that either can change.
+  of each was undecided. No bench case was written for either, because
+  neither can change a port. The reasoning follows, and `make mutant-proofs`
+  proves both, the base mutant under one assumption.
   - Base bit 13: every base that a lane takes is flipped in bit 13, which
     moves it by 8,192 words. A lane uses its word index only in bits 4 to 0
     and in tag comparisons between two words, so the flip is seen only when
@@ -160,23 +161,56 @@ Open:
     1 and 3 and inverted in 0, 2 and 4. The thread unit takes it only with
     `result_valid`, which is high in phase 3 alone.
 
-  `make mutant-proofs` (`tests/mutants/`) checks both with sby in prove mode
-  (`abc pdr`, both copies from zeros, every input free, reset included). The
-  `third_last` miter holds the thread and transmit units together, with the
-  mutated transmit unit made by sed at run time, and compares every output
-  of the pair in every cycle. The base miter holds one lane (`LANE` 0) twice,
-  the second fed with the base flipped in bit 13, and compares every lane
-  output in every cycle under one assumption: bit 13 of the base that the
-  lane takes changes only after a cycle with `busy` low. That assumption is
-  the reasoning above about the thread unit and the accumulator, and it is
-  not proved. Each proof has a port-reaching twin that must end in a
-  counterexample (`third_last` loaded inverted, and the base miter without
-  its assumption). Neither proof ended: stopped on 2 cores, the
-  `third_last` miter had run 15 minutes (PDR at frame 22) and the base miter
-  18 minutes (frame 11), both undecided, which counts as a failure. The
-  `third_last` twin was stopped undecided after 3 minutes (frame 22) and the
-  base twin was not run. Both survivors therefore rest on the reasoning
-  above, not on a proof.
+  `make mutant-proofs` (`tests/mutants/`) checks both with sby on one core
+  each. A miter holds an original and a mutated copy, both started from
+  zeros with every input free (reset included), and compares every output
+  in every cycle. The `third_last` miter holds the thread and transmit units
+  together, with the mutated transmit unit made by sed at run time. The base
+  miter holds one lane (`LANE` 0, `LANES` 6) twice, the second fed with the
+  base flipped in bit 13.
+
+  Equal ports alone are not inductive, so each miter also asserts how the
+  two copies' registers relate, and the same run proves these invariants
+  with the ports:
+  - `third_last`: every register of the two thread units and of the two
+    transmit units is equal except `third_last`. The phase ring is zero or
+    one-hot, and nothing is valid while it is zero. `result_valid` implies
+    `third_valid` in phase 3, and while `third_valid` is high the mutated
+    `third_last` is the original's inverted in phases 0, 2 and 4.
+  - Base bit 13: every other lane register is equal, memories included, and
+    the queue pointers are in range. The mutated `base_q` differs from the
+    original's in bit 13 at most, and exactly there whenever a request or a
+    valid tag can use it. A valid tag word equals the original's in bits 12
+    to 0 and lies one step of 8,192 away above them. The environment's
+    delay line equals `valid_q`, its held bit is bit 13 of `base_q`, and
+    after an idle cycle no request or valid tag is left.
+
+  The base miter keeps one assumption: bit 13 of the base that the lane
+  takes changes only after a cycle with `busy` low. It stands for the
+  reasoning above about the thread unit and the accumulator and is not
+  proved. Each proof has a twin on an input that reaches a port, which must
+  end in a counterexample. The twins run in bmc mode and compare the ports
+  alone, and the `third_last` twin searches with the geometry inputs at zero
+  (`elem_x0`, `pitch`, the transmit source, the line starts and steps,
+  `zone_start`), which keeps its arithmetic constant. `prove.sh` exits with
+  0 for proved, 1 for a counterexample and 3 for undecided or timed out
+  (`PROOF_SECONDS`, 3600 s by default), and anything else fails the target.
+  The results below are from commit 3da07f5, one core each.
+
+  | Command | Input | Engine | Result | Time | Memory |
+  |---|---|---|---|---|---|
+  | `prove.sh third_last` | mutant | `abc scorr; pdr` | proved (frame 1) | 58 s | 412 MB |
+  | `prove.sh lane_base` | mutant | `smtbmc z3`, induction depth 1 | proved | 7 s | 56 MB |
+  | `prove.sh third_last_load` | inverse loaded | `abc bmc3`, depth 40 | counterexample, `issue_last` at step 32 | 802 s | 317 MB |
+  | `prove.sh lane_base_any` | no assumption | `smtbmc yices`, depth 20 | counterexample, `req_valid` at step 9 | 3 s | 45 MB |
+
+  ABC's `scorr` merges the registers that it proves equal by induction
+  before PDR starts, and PDR then closes the rest. Without it PDR on the
+  same miter was still undecided after 10 minutes (frame 23), and `smtbmc`
+  needed 7 minutes with yices and 6 with z3. For the lane, z3 closes the
+  induction in seconds, while yices had not ended after 20 minutes. The
+  invariants were seen failing on the twins' inputs with them kept in
+  (the tag word at step 9, the `third_last` phase relation at step 17).
 - The floor term `~limit[i]` stuck at 0 in the thread unit, which held the
   ring back for a cycle at round steps, is caught by the fill behind a held
   output in the backpressure run.
