@@ -173,7 +173,7 @@ module lane_base_miter (
   end
 
   // base and tags
-  // The mutated base differs in bit 13 alone, and once loaded whenever a request or a tag can use it.
+  // The mutated base differs in bit 13 at most, and is the flipped original whenever a request or a tag can use it.
   // A tag holds the word of its own base, so above bit 12 it is the original's moved by one step of 2^13.
   logic [15:0] base;
   logic        base_used;
