@@ -211,14 +211,16 @@ mutant-proofs:
 	bash tests/mutants/prove.sh third_last_load; test $$? -eq 1
 	bash tests/mutants/prove.sh lane_base_any; test $$? -eq 1
 
-# sign-off of FLOW_DIR's files, and beside it the project's own checks, the
-# hand-off views and the view test on them, whatever the verdict;
+# the hand-off views of FLOW_DIR's files, which sign-off holds equal to the
+# committed ones, then sign-off and beside it the project's own checks and
+# the view test, whatever the verdict;
 # SIGNOFF_ARGS=--record renews runs/signoff.csv; SIGNOFF_JOBS sets the
 # command's parallel jobs. The own checks' and views' output goes to
 # FLOW_DIR/own_checks.log; any failure fails the target.
 SIGNOFF_JOBS ?= 8
 signoff: $(FLOW_DIR)/final.gds
-	$(MAKE) --no-print-directory own_checks handoff own_views > $(FLOW_DIR)/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) --no-print-directory handoff > $(FLOW_DIR)/handoff.log 2>&1 || { tail -20 $(FLOW_DIR)/handoff.log; exit 1; }
+	$(MAKE) --no-print-directory own_checks own_views > $(FLOW_DIR)/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/grumium_bf.toml -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
 	wait $$own || { echo "own checks or views failed, see $(FLOW_DIR)/own_checks.log"; status=1; }; \
 	tail -40 $(FLOW_DIR)/own_checks.log; \
