@@ -171,7 +171,7 @@ set clock_splits 0
 set dbu [$block getDbUnitsPerMicron]
 foreach name $clock_nets {
   set net [$block findNet $name]
-  if {$net eq "NULL" || $reroute eq "0"} {
+  if {$net eq "NULL" || $::env(ECO_ROUTE) eq "0"} {
     report_line $report "eco clock: $name not split"
     continue
   }
