@@ -156,9 +156,10 @@ $(FLOW_DIR)/route.odb: $(STAMPS)/route.sha
 # The routing session runs again, up to three times in all, while it leaves
 # eco_retry behind (a pin without access point, see flow/eco_route.tcl).
 # Clock leaf nets over 55 ps of slew at TT are split in the repair session
-# (flow/eco_clock.tcl lists them). After the router pass, a final round of
-# threshold swaps on its extracted parasitics (ECO_PASS=final) keeps every
-# wire.
+# (flow/eco_clock.tcl lists them). After the router pass, a second repair
+# round on its extracted parasitics (ECO_PASS=second) mends what the pass
+# left and routes again, and a final round of threshold swaps
+# (ECO_PASS=final) keeps every wire.
 $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sha
 	EXTRACT_DB=$(FLOW_DIR)/route.odb EXTRACT_SPEF=$(FLOW_DIR)/eco_in.spef \
 	  $(TIME) $(FLOW_DIR)/eco_extract.time $(OPENROAD) -log $(FLOW_DIR)/eco_extract.log flow/extract.tcl
@@ -167,11 +168,17 @@ $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sha
 	if [ "$(ECO_ROUTE)" = 0 ]; then \
 	  if [ -f $(FLOW_DIR)/eco_swaps.txt ]; then $(OPENROAD) -log $(FLOW_DIR)/eco_apply.log flow/eco_apply.tcl; fi; \
 	elif [ -f $(FLOW_DIR)/eco_repaired.odb ]; then \
-	  for try in 1 2 3; do \
-	    $(TIME) $(FLOW_DIR)/eco_route.time $(OPENROAD) -log $(FLOW_DIR)/eco_route$$try.log flow/eco_route.tcl && break; \
-	    [ -f $(FLOW_DIR)/eco_retry ] || exit 1; \
+	  for round in 1 2; do \
+	    if [ $$round = 2 ]; then \
+	      ECO_PASS=second $(TIME) $(FLOW_DIR)/eco_second.time $(OPENROAD) -log $(FLOW_DIR)/eco_second.log flow/eco.tcl || exit 1; \
+	      [ -f $(FLOW_DIR)/eco_repaired.odb ] || break; \
+	    fi; \
+	    for try in 1 2 3; do \
+	      $(TIME) $(FLOW_DIR)/eco_route$$round.time $(OPENROAD) -log $(FLOW_DIR)/eco_route$$round.$$try.log flow/eco_route.tcl && break; \
+	      [ -f $(FLOW_DIR)/eco_retry ] || exit 1; \
+	    done; \
+	    test -f $(FLOW_DIR)/eco.odb || exit 1; \
 	  done; \
-	  test -f $(FLOW_DIR)/eco.odb || exit 1; \
 	  ECO_PASS=final $(OPENROAD) -log $(FLOW_DIR)/eco_clock_final.log flow/eco_clock.tcl || exit 1; \
 	  ECO_PASS=final $(TIME) $(FLOW_DIR)/eco_final.time $(OPENROAD) -log $(FLOW_DIR)/eco_final.log flow/eco.tcl || exit 1; \
 	  if [ -f $(FLOW_DIR)/eco_swaps_final.txt ]; then \

@@ -20,11 +20,20 @@ set flow_dir $::env(FLOW_DIR)
 # one. On run 14 the first round's swaps left 4 endpoints at -5.8 ps on its
 # estimate, and its router pass read -16.3 ps once extracted: no round timed
 # the last changes on their wires.
+# ECO_PASS=second: a second repair round on eco.odb and eco_out.spef, for
+# what the first router pass left. On run 16 the clock split moved the
+# remaining sinks of one leaf net 17 ps later at FF once routed, and hold
+# read -13.4 ps there.
 set final [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "final"}]
+set second [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "second"}]
 if {$final} {
   set in_db eco.odb
   set in_spef eco_out.spef
   set swaps_file eco_swaps_final.txt
+} elseif {$second} {
+  set in_db eco.odb
+  set in_spef eco_out.spef
+  set swaps_file eco_swaps.txt
 } else {
   set in_db route.odb
   set in_spef eco_in.spef
@@ -88,7 +97,7 @@ if {$final} {
 read_both $flow_dir/$in_spef
 lassign [slacks] setup hold slews caps
 report_line $report [format "eco: %s, setup %s, hold %s, %d slew and %d capacitance misses (extracted)" \
-  [expr {$final ? "final round, before" : "before"}] [slack_text $setup] [slack_text $hold] $slews $caps]
+  [expr {$final ? "final round, before" : ($second ? "second round, before" : "before")}] [slack_text $setup] [slack_text $hold] $slews $caps]
 set hold_before $hold
 # ECO_FORCE=1 runs the repair path on a clean database too, as in a trial of
 # the stage on a routed window
@@ -100,7 +109,7 @@ if {$final && $setup >= 0} {
 }
 # clock leaf nets to split, from flow/eco_clock.tcl
 set clock_nets {}
-if {!$final && [file exists $flow_dir/eco_clock_nets.txt]} {
+if {!$final && !$second && [file exists $flow_dir/eco_clock_nets.txt]} {
   set file [open $flow_dir/eco_clock_nets.txt]
   while {[gets $file line] >= 0} {
     lappend clock_nets [lindex $line 0]
@@ -110,7 +119,9 @@ if {!$final && [file exists $flow_dir/eco_clock_nets.txt]} {
 if {!$final && !$force && $setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && [llength $clock_nets] == 0} {
   report_line $report "eco: nothing to mend, database unchanged"
   close $report
-  file copy -force $flow_dir/route.odb $flow_dir/eco.odb
+  if {!$second} {
+    file copy -force $flow_dir/route.odb $flow_dir/eco.odb
+  }
   exit
 }
 
@@ -468,7 +479,7 @@ global_route -end_incremental -congestion_report_file $flow_dir/congestion_eco.r
 # net that lost its wire although its pins neither changed nor moved gets
 # route.odb's wire back, copied whole and compared.
 set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db $flow_dir/route.odb
+odb::read_db $routed_db $flow_dir/$in_db
 set routed_block [[$routed_db getChip] getBlock]
 set restored 0
 foreach net [$block getNets] {
@@ -483,7 +494,7 @@ foreach net [$block getNets] {
   set wire [odb::dbWire_create $net]
   $wire append [$source getWire]
   if {[wire_shapes $wire] ne [wire_shapes [$source getWire]]} {
-    error "eco: the wire copied to $name differs from route.odb's"
+    error "eco: the wire copied to $name differs from $in_db's"
   }
   incr restored
 }
@@ -500,6 +511,6 @@ foreach net [$block getNets] {
   }
 }
 report_line $report "eco: $added cells added, $resized resized, $moved moved, $removed removed, $swapped threshold swaps"
-report_line $report "eco: [dict size $changed] nets changed ($dropped lost their wires here), $restored wires copied back from route.odb; $unrouted nets to route"
+report_line $report "eco: [dict size $changed] nets changed ($dropped lost their wires here), $restored wires copied back from $in_db; $unrouted nets to route"
 close $report
 write_db $flow_dir/eco_repaired.odb

@@ -1,0 +1,87 @@
+Run 16: the ECO on signed-off terms, clock leaf nets split
+==========================================================
+
+``make gds FLOW_DIR=build/run16`` from synthesis on the RTL of commit
+4601a0c (frozen), ``ROUTE_THREADS`` 12, ``GROUTE_ROUNDS`` 2, the detailed
+router running to its own end. The machine had been replaced, so the run
+started from an empty build folder. The stages to the detailed route ran
+on the flow of commit 3c6ec20, which is run 15's. Synthesis, placement
+(+0.3 ps, hold -6.2 ps), the tree (setup -4.2 ps, hold +7.5 ps, 1,788 hold
+buffers), global routing (-63.5, -29.1, -19.6 ps) and the detailed router
+(28,011, 2,846, 1,646, 37, 1, 1, 0 violations, 133 minutes, 42.1 GB) read
+exactly as run 15's. The ECO ran on the flow of commit @ECO_COMMIT@.
+
+Run 15 left three checks failing after its ECO: slack (setup -12.5 ps,
+``emit_start`` to ``u_clock_ctl.gate_open_reg``), electrical (15 slew
+pins in ``u_thread_ctl``) and clocks (14 clock pins over 60 ps at TT).
+Each was traced on run 16's databases, which repeat run 15's.
+
+Port budgets read ahead of the parasitics
+-----------------------------------------
+
+The SDC counts every port budget from the register nearest the mean clock
+arrival (``at_mean_arrival``), chosen when the SDC is read, on whatever
+parasitics are loaded then. Sign-off reads the SDC after extraction. The
+flow's sessions read it first, so they chose the register on wireless
+clock nets and kept it once the SPEF was read. On run 16's tree database
+(placement estimate):
+
+.. code-block:: text
+
+   order              reference register                                offset from the mean, SS / FF
+   SDC, then wires    gen_lane[3].u_lane.slice_window_q[0][0]           -2.0 / +4.3 ps
+   wires, then SDC    u_thread_ctl.candidate_zone[2]                    -0.0 / +0.1 ps
+
+The ECO, its router pass and the final stage now read the SPEF, then the
+SDC, then the SPEF again (the SDC's port loads are timed wrongly until
+then). On the routed database the ECO read hold at +1.2 ps, where run 15's
+ECO had read -13.9 ps on the same wires. Setup read -14.8 ps either way.
+The tree and global-route stages still read the SDC first. They were not
+changed in this run, because that would have redone them.
+
+Slew in ``u_thread_ctl``
+------------------------
+
+Run 15's routed database met every slew and capacitance limit once
+extracted, but its ECO ran ``repair_design`` with a 20% slew margin. It
+added 12 cells, timed without wire, and its router pass left 15 slew
+misses on loads in ``u_thread_ctl`` (up to 350 ps at FF against 320 ps).
+The pins that sign-off named (``_109397_/B``, ``_109392_/B``) share a net
+driven by a BUFx10 (``place10192``) with 30 loads. On extracted parasitics
+no margin is needed for the wire, so the ECO now repairs slew and
+capacitance at their limits.
+
+Clock-pin slew
+--------------
+
+Run 15's 14 clock pins over 60 ps at TT lie on two leaf nets, each with a
+group of seven registers about 30 um beyond the rest of its sinks:
+
+.. code-block:: text
+
+   net                               sinks   TT slew, global route   TT slew, routed
+   clknet_3_3_0__448_                8       91.3 ps                 86.0 ps
+   clknet_leaf_110_thread_clk_regs   25      65.1 ps                 71.8 ps
+
+The tree stage buffers a leaf net whose farthest sink lies over 40 um from
+its driver. These reach 45.0 and 34.5 um, but the global router takes leaf
+nets on M2 to M7 like signals, and these run 59 and 48 um of their route
+on M3. A new ECO step (``flow/eco_clock.tcl``) reads the routed database
+at TT and lists the leaf nets whose register clock pins exceed 55 ps. The
+repair session parts each net's sinks in two groups by position and moves
+the far group onto a copy of the leaf buffer at its centre, fed from the
+buffer's own input net. On the global-route database this left setup
+unchanged and gave two scan links a hold miss (-19.2 ps on the placement
+estimate), which hold repair mends.
+
+ECO
+---
+
+.. code-block:: text
+
+   @ECO_REPORT@
+
+Sign-off
+--------
+
+@SIGNOFF@
