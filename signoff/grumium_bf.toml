@@ -71,3 +71,16 @@ driver = "BUFx8_ASAP7_75t_R"
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# the committed hand-off views, written by make handoff before sign-off
+[[rebuilt]]
+committed = "views/grumium_bf.lef"
+built = "$flow/handoff/grumium_bf.lef"
+
+[[rebuilt]]
+committed = "views/grumium_bf_ss.lib"
+built = "$flow/handoff/grumium_bf_ss.lib"
+
+[[rebuilt]]
+committed = "views/grumium_bf_ff.lib"
+built = "$flow/handoff/grumium_bf_ff.lib"
