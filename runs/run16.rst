@@ -5,11 +5,13 @@ Run 16: the ECO on signed-off terms, clock leaf nets split
 4601a0c (frozen), ``ROUTE_THREADS`` 12, ``GROUTE_ROUNDS`` 2, the detailed
 router running to its own end. The machine had been replaced, so the run
 started from an empty build folder. The stages to the detailed route ran
-on the flow of commit 3c6ec20, which is run 15's. Synthesis, placement
+on the flow of commit 3c6ec20, which is run 15's and is unchanged for them
+to commit e4380c3. Synthesis, placement
 (+0.3 ps, hold -6.2 ps), the tree (setup -4.2 ps, hold +7.5 ps, 1,788 hold
 buffers), global routing (-63.5, -29.1, -19.6 ps) and the detailed router
 (28,011, 2,846, 1,646, 37, 1, 1, 0 violations, 133 minutes, 42.1 GB) read
-exactly as run 15's. The ECO ran on the flow of commit @ECO_COMMIT@.
+exactly as run 15's. The ECO, fill, final and GDS stages ran on the flow of
+commit e4380c3.
 
 Run 15 left three checks failing after its ECO: slack (setup -12.5 ps,
 ``emit_start`` to ``u_clock_ctl.gate_open_reg``), electrical (15 slew
@@ -79,7 +81,44 @@ ECO
 
 .. code-block:: text
 
-   @ECO_REPORT@
+   eco clock: before, 14 of 17449 register clock pins over 55 ps at TT on 2 nets, at most 86.0 ps
+   eco: before, setup -14.8 ps, hold 1.2 ps, 0 slew and 0 capacitance misses (extracted)
+   eco clock: clknet_3_3_0__448_ split, 7 of 8 sinks onto eco_clock_0 at 128.5 61.0 um
+   eco clock: clknet_leaf_110_thread_clk_regs split, 7 of 25 sinks onto eco_clock_1 at 76.5 27.4 um
+   eco: repaired, setup 5.0 ps, hold 5.6 ps, 0 slew and 0 capacitance misses (changed nets without wire)
+   eco: 7 cells added, 0 resized, 0 moved, 0 removed, 39 threshold swaps
+   eco route: 0 wired nets written differently, 0 violations after the router's first iteration
+   eco: after, setup -11.7 ps, hold -13.4 ps, 0 slew and 0 capacitance misses (extracted)
+   eco: second round, before, setup -11.7 ps, hold -13.4 ps, 0 slew and 0 capacitance misses (extracted)
+   eco: repaired, setup 5.0 ps, hold 5.1 ps, 0 slew and 0 capacitance misses (changed nets without wire)
+   eco: 54 cells added, 0 resized, 0 moved, 0 removed, 27 threshold swaps
+   eco route: 2 wired nets written differently, 0 violations after the router's first iteration
+   eco: after, setup 4.5 ps, hold 4.5 ps, 0 slew and 0 capacitance misses (extracted)
+   eco clock: after, 0 of 17449 register clock pins over 55 ps at TT on 0 nets, at most 48.4 ps
+   eco: final round, no setup miss, eco.odb unchanged
+
+The first router pass (13 nets, 21 minutes on 12 threads, 41 GB) routed the
+two clock splits cleanly, but the split moved the seven far sinks of
+``clknet_leaf_110_thread_clk_regs`` 22 ps earlier at SS and its remaining
+sinks 14 ps later, since the buffer's input net took a longer route to the
+copy. Hold read -13.4 ps at ``u_thread_ctl.pending_base[10]`` (launch
+272.2 ps, capture 349.8 ps at FF), a register that the repair session had
+timed with the leaf net unwired. The first try of this run had no second
+round, so the stage gained one (``ECO_PASS=second``): the same repair on
+the router pass's extraction and wires, then a second router pass. It
+added 54 hold buffers and routed 108 nets in 21 minutes. The stage took
+87 minutes in all.
+
+.. code-block:: text
+
+   step                                     setup     hold     clock pins over 55 ps (TT)
+   routed (route.odb, extracted)            -14.8     +1.2     14, at most 86.0 ps
+   after the first router pass              -11.7     -13.4    0, at most 48.4 ps
+   after the second router pass             +4.5      +4.5     0, at most 48.4 ps
+   run 15 after its final swap round        +5.0      +5.1     not measured (14 at sign-off)
+
+The final stage's own report on the filled database reads setup +4.5 ps
+and hold +4.5 ps.
 
 Sign-off
 --------

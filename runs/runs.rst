@@ -132,6 +132,30 @@ run 14     RTL         placement         +0.3      0          -6.2     n/a      
                        stale rows;                                               M8)         cells
                        routing, lvs,
                        slack open)
+run 15     RTL         clock tree        -4.2      -0.02      +7.5     n/a       n/a         21,477     ``run15.rst``
+           4601a0c,                                           (FF)                           um2, 52%
+           flow        global route,     -19.6     -0.42      +1.2     0         n/a         21,728
+           8476f86     two repair                             (FF)                           um2, 52%
+           (ECO        rounds
+           ec3a25c)    detailed route    -14.8     n/a        -13.9    n/a       0
+                       (to the router's  (extracted)          (FF)                           after seven
+                       own end)                                                              iterations
+                       ECO, swaps and    +5.0      0          +5.1     n/a       0
+                       buffers, final    (extracted)          (FF)
+                       swap round
+                       sign-off          -12.5     n/a        passed   n/a       0 shorts
+                       (FAIL: slack,
+                       electrical,
+                       clocks)
+run 16     RTL         detailed route    -14.8     n/a        +1.2     n/a       0          as run 15  ``run16.rst``
+           4601a0c,    (as run 15)       (extracted)          (FF, SDC
+           flow                                               read on
+           3c6ec20,                                           the SPEF)
+           ECO         ECO, clock        +4.5      0          +4.5     n/a       0
+           @ECO@       split, second     (extracted)          (FF)
+                       repair round
+                       sign-off          @SO_SETUP@                                  @SO_ROUTE@
+                       (@SO_VERDICT@)
 =========  ==========  ================  ========  =========  =======  ========  ==========  =========  ============================
 
 Timing is at SS in ``func`` with 5% derates and 27 ps uncertainty, with
