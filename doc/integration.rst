@@ -65,8 +65,10 @@ edge of ``cfg_clk`` on a rising edge of ``clk`` at the two pins. The two
 clocks are timed together, so every transfer between them is a single-cycle
 path with no synchronizer. The block balances the ``cfg_clk`` tree to the
 ``clk`` tree: the tree stage adds buffers at the ``cfg_clk`` root until its
-mean arrival is within 5 ps of ``clk``'s at SS, and in run 15's tree stage
-the two means were 511.7 and 496.9 ps at SS after repair (14.8 ps apart).
+mean arrival is within 5 ps of ``clk``'s at SS. Timing repair after the
+tree moves them apart again, and on run 16's final database the means are
+513.8 ps for ``cfg_clk`` and 490.9 ps for ``clk`` at SS (22.9 ps apart,
+table below).
 The block's timing takes no skew between the two pins. Any skew that the top
 leaves between them comes off the slack of every path between the two
 domains, which is not reported apart from the others.
@@ -77,25 +79,19 @@ Clock insertion
 The insertion delay is the rise arrival from the clock pin to the clock pins
 of the registers and SRAMs, without derates. ``make clock-insertion
 CLOCK_DB=...`` reports it, one corner a session (``flow/clock_insertion.tcl``).
-The figures below are tree-stage estimates from run 15's ``cts.odb`` on the
-placement estimate of wire parasitics. They will be replaced by the same
-report on run 15's final database with its SPEF.
+The figures below are from run 16's final database with its extracted
+parasitics (``final.spef``).
 
 =======  ======  ========  ======  =========  =========  =========
 clock    corner  sinks     pins    min (ps)   mean (ps)  max (ps)
 =======  ======  ========  ======  =========  =========  =========
-clk      SS      register  16,297  460.1      504.5      658.1
-clk      SS      SRAM      9       425.3      537.5      565.9
-cfg_clk  SS      register  1,143   492.4      518.9      585.2
-clk      FF      register  16,297  265.9      294.6      385.4
-clk      FF      SRAM      9       244.3      315.2      333.1
-cfg_clk  FF      register  1,143   280.5      297.4      340.7
+clk      SS      register  16,297  441.6      490.9      661.3
+clk      SS      SRAM      9       421.6      530.4      559.1
+cfg_clk  SS      register  1,143   483.7      513.8      571.6
+clk      FF      register  16,297  257.0      289.3      390.8
+clk      FF      SRAM      9       240.6      310.3      326.9
+cfg_clk  FF      register  1,143   275.8      295.5      333.6
 =======  ======  ========  ======  =========  =========  =========
-
-The tree stage's own report on the same database, with both corners loaded
-and the derates in place, gives mean register arrivals at SS of 496.9 ps for
-``clk`` and 511.7 ps for ``cfg_clk``, 7.6 and 7.2 ps below the table. The
-cause of that difference was not looked into.
 
 The spread within a clock is mostly the gated trees. The 13 root clock gates
 sit together near the middle of the die and each drives its own tree, and
@@ -212,9 +208,6 @@ Estimates
 
 The following figures in this document are estimates or will change:
 
-- the clock insertion delays, tree-stage estimates on run 15's ``cts.odb``
-  without extracted parasitics;
-- the ``clk`` and ``cfg_clk`` mean arrivals, from the same tree stage;
 - the static drop, run 14's sign-off figure, on a grid whose M8 straps have
   since changed, with the M8-M9 stack cuts under the strap arrays left out;
 - every SRAM arc in the timing models, from a typical view derated at each
