@@ -161,12 +161,10 @@ to M9 by cut arrays where they cross. M3 to M7 carry no supply wiring, apart
 from the via stacks from the rails and the SRAM pins to M9.
 
 The supply is 0.7 V, and static drop is held to 3% per rail (21 mV). At run
-14's sign-off the block's own worst static drop was 0.85% (about 6 mV), with
-the M9 straps taken as ideal supplies and the 9,201 M8-M9 stack cuts under
-the strap arrays left out of the analysis. The top therefore has about 2.15%
-(15 mV) for its own grid down to the M9 straps. Run 15 changed the M8 straps
-(0.36 um, centred on rails of their own net), and the drop will be taken
-again at its sign-off.
+16's sign-off the block's own worst static drop was 0.80% (5.6 mV), with
+the M9 straps taken as ideal supplies and the 9,285 M8-M9 stack cuts under
+the strap arrays left out of the analysis. The top therefore has about
+2.2% (15 mV) for its own grid down to the M9 straps.
 
 Keep-outs and halos
 -------------------
@@ -208,7 +206,7 @@ Estimates
 
 The following figures in this document are estimates or will change:
 
-- the static drop, run 14's sign-off figure, on a grid whose M8 straps have
-  since changed, with the M8-M9 stack cuts under the strap arrays left out;
+- the static drop, with the M8-M9 stack cuts under the strap arrays left
+  out and the M9 straps as ideal supplies;
 - every SRAM arc in the timing models, from a typical view derated at each
   corner.

@@ -123,4 +123,43 @@ and hold +4.5 ps.
 Sign-off
 --------
 
-@SIGNOFF@
+``make signoff FLOW_DIR=build/run16 SIGNOFF_ARGS=--record`` on commit
+685467d, whose only changes from e4380c3 are the committed views and their
+``[[rebuilt]]`` entries (43 minutes with the views written first and the own
+checks beside it):
+
+.. code-block:: text
+
+   SIGNOFF PASS grumium_bf: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. code-block:: text
+
+   check        run 15                                         run 16
+   slack        setup -12.5 ps (emit_start to gate_open_reg)   setup +4.5 ps, hold +4.5 ps
+   electrical   15 slew pins over in u_thread_ctl              pass
+   clocks       14 clock pins over 60 ps at TT (86.3 ps)       pass, 47.8 ps at most
+   ir           0.85% (run 14)                                 0.80% (5.6 mV)
+   rebuilt      not configured                                 3 of 3 (LEF, SS and FF Liberty)
+
+Sign-off's drc ran on 92 of the die's 459 windows (its default draw) and
+left 84,273 markers in 22 rules that stock blocks also break, which it does
+not judge. Its rtl check rests 797 of 55,326 compare points on 20,000
+random cycles. The own checks passed: four-state simulation after reset on
+the RTL, the synthesized netlist and the final database, lane slices
+(3,024 registers), SLVT 1.67% of 99,563 cells, idle power 3.3% of the
+workload's (1.080 of 33.070 mW), utilization 51.9% of the core, and the view
+test on the hand-off views.
+
+The run was driven by several ``make`` calls (to the route, twice to the
+GDS while the ECO was finished, then sign-off) from one empty build folder,
+with every stage's inputs committed at the commit named for it. It is not
+one uninterrupted ``make signoff`` from a clean checkout.
+
+.. image:: run16_place.png
+
+*Placement of run 16 (``make picture``).*
+
+.. image:: run16_gds.png
+
+*Signal metals M2 to M7 and their vias in run 16's GDS (``make
+gds-picture``).*

@@ -152,10 +152,11 @@ run 16     RTL         detailed route    -14.8     n/a        +1.2     n/a      
            flow                                               read on
            3c6ec20,                                           the SPEF)
            ECO         ECO, clock        +4.5      0          +4.5     n/a       0
-           @ECO@       split, second     (extracted)          (FF)
+           e4380c3     split, second     (extracted)          (FF)
                        repair round
-                       sign-off          @SO_SETUP@                                  @SO_ROUTE@
-                       (@SO_VERDICT@)
+                       sign-off          +4.5      0          +4.5     n/a       0 shorts   15,225
+                       (PASS, 29                                                            um2 of
+                       checks)                                                              cells
 =========  ==========  ================  ========  =========  =======  ========  ==========  =========  ============================
 
 Timing is at SS in ``func`` with 5% derates and 27 ps uncertainty, with
