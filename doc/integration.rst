@@ -166,6 +166,25 @@ the M9 straps taken as ideal supplies and the 9,285 M8-M9 stack cuts under
 the strap arrays left out of the analysis. The top therefore has about
 2.2% (15 mV) for its own grid down to the M9 straps.
 
+Power
+~~~~~
+
+Power at TT (0.7 V, 25 C) on run 16's final database with its extracted
+parasitics, from the bench's activity (``make own_idle_power``). The
+sustained figure is the workload run, and idle is the wake run's window with
+the clocks running, no ingress and every thread parked. The SRAM figures come
+from the SRAM's typical Liberty view and are estimates.
+
+==========  ===============  ======  =======
+case        standard cells   SRAMs   total
+==========  ===============  ======  =======
+workload    33.070 mW        8.030   41.100
+idle        1.080 mW         1.160   2.240
+==========  ===============  ======  =======
+
+Idle standard-cell power is 3.3% of the workload's (at most 15%). Sign-off's
+own power figure, 59.3 mW, takes each SRAM as 2 mW.
+
 Keep-outs and halos
 -------------------
 

@@ -150,6 +150,21 @@ the RTL, the synthesized netlist and the final database, lane slices
 workload's (1.080 of 33.070 mW), utilization 51.9% of the core, and the view
 test on the hand-off views.
 
+Lane slices on the final database (``flow/slice_report.tcl``, run by the
+own checks):
+
+.. code-block:: text
+
+   lane   band      registers   inside   buses  ordered  violations
+   0      lane0           504      504      24       24           0
+   1      lane1           504      504      24       24           0
+   2      lane2           504      504      24       24           0
+   3      lane3           504      504      24       24           0
+   4      lane4           504      504      24       24           0
+   5      lane5           504      504      24       24           0
+
+   PASS  slices: 3024 registers in 6 lanes, each inside its band and ordered by bit
+
 The run was driven by several ``make`` calls (to the route, twice to the
 GDS while the ECO was finished, then sign-off) from one empty build folder,
 with every stage's inputs committed at the commit named for it. It is not
