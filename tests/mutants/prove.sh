@@ -17,6 +17,10 @@ case $mutation in
     job=lane_base
     cp rtl/bf_sqrt.sv rtl/bf_lane.sv tests/mutants/lane_base_miter.sv tests/mutants/lane_base.sby "$out"
     ;;
+  lane_base_env | lane_base_env_spoiled)
+    job=lane_base_env
+    cp rtl/*.sv tests/mutants/lane_base_env.sv tests/mutants/lane_base_env.sby "$out"
+    ;;
   *)
     echo "unknown mutation $mutation" >&2
     exit 2
@@ -25,7 +29,7 @@ esac
 
 # the survivors are proved, the spoiled inputs only need a counterexample
 case $mutation in
-  third_last | lane_base) task=prove ;;
+  third_last | lane_base | lane_base_env) task=prove ;;
   *) task=twin ;;
 esac
 
@@ -48,6 +52,11 @@ case $mutation in
     # spoiled input: the base may change while the lane still holds tags
     sed -i '/assume (issue_base\[13\] == held_bit);/d' "$out/lane_base_miter.sv"
     ! grep -q 'assume (' "$out/lane_base_miter.sv"
+    ;;
+  lane_base_env_spoiled)
+    # spoiled input: the issue bus shows a queued emission's base while the current one still issues
+    sed -i 's/^  assign issue_base = current_base;$/  assign issue_base = pending_valid ? pending_base : current_base;/' "$out/bf_thread_ctl.sv"
+    grep -q 'assign issue_base = pending_valid ? pending_base : current_base;' "$out/bf_thread_ctl.sv"
     ;;
 esac
 
