@@ -17,7 +17,7 @@ case $mutation in
     job=lane_base
     cp rtl/bf_sqrt.sv rtl/bf_lane.sv tests/mutants/lane_base_miter.sv tests/mutants/lane_base.sby "$out"
     ;;
-  lane_base_env | lane_base_env_spoiled)
+  lane_base_env | lane_base_env_bound | lane_base_env_spoiled)
     job=lane_base_env
     cp rtl/*.sv tests/mutants/lane_base_env.sv tests/mutants/lane_base_env.sby "$out"
     ;;
@@ -30,6 +30,7 @@ esac
 # the survivors are proved, the spoiled inputs only need a counterexample
 case $mutation in
   third_last | lane_base | lane_base_env) task=prove ;;
+  lane_base_env_bound) task=bound ;;
   *) task=twin ;;
 esac
 
@@ -93,7 +94,7 @@ elif grep -q 'successful proof by k-induction' sby.log; then
 elif grep -q 'pdr' <<< "$engine"; then
   reached="pdr $(grep -o 'frame [0-9]*' sby.log | tail -n 1 || true)"
 elif grep -q 'bmc3' <<< "$engine"; then
-  reached="bmc frame $(grep -o 'engine_0: *[0-9]* +' sby.log | tail -n 1 | grep -o '[0-9]*' || true)"
+  reached="bmc frame $(sed -n 's/.*engine_0: *\([0-9]*\) +.*/\1/p' sby.log | tail -n 1)"
 else
   reached="step $(grep -o 'assertions in step [0-9]*' "$log" 2>/dev/null | tail -n 1 | grep -o '[0-9]*$' || true)"
 fi
