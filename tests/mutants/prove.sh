@@ -100,5 +100,5 @@ else
 fi
 
 echo "$mutation: $verdict, $seconds s, $((kilobytes / 1024)) MB, $engine, $reached"
-grep 'DONE' sby.log | tail -n 1
+grep 'DONE' sby.log | tail -n 1 || true
 exit "$code"
