@@ -94,8 +94,9 @@ release run from a clean checkout has not been started.
   unwired clock nets (2.0 ps early at SS, 4.3 ps late at FF on run 16's
   tree database). Changing them redoes those stages and was left to the
   next full run.
-- The lane-base mutant's proof rests on one environment assumption, not
-  proved (below).
+- The lane-base mutant's proof rests on one environment assumption. Its
+  proof on the RTL (`prove.sh lane_base_env`) is undecided, and no
+  counterexample was found in the first 60 cycles (below).
 - The clock split is made after routing. The tree stage's rule (a leaf net
   whose farthest sink lies over 40 um from its driver) misses nets that
   the router takes on M3, and the ECO mends them at the cost of a second
@@ -149,15 +150,16 @@ release run from a clean checkout has not been started.
 
   The base miter keeps one assumption: bit 13 of the base that the lane
   takes changes only after a cycle with `busy` low. It stands for the
-  reasoning above about the thread unit and the accumulator and is not
-  proved. Each proof has a twin on an input that reaches a port, which must
+  reasoning above about the thread unit and the accumulator, and its proof
+  on the RTL is undecided (see the environment harness below). Each proof has a twin on an input that reaches a port, which must
   end in a counterexample. The twins run in bmc mode and compare the ports
   alone, and the `third_last` twin searches with the geometry inputs at zero
   (`elem_x0`, `pitch`, the transmit source, the line starts and steps,
   `zone_start`), which keeps its arithmetic constant. `prove.sh` exits with
   0 for proved, 1 for a counterexample and 3 for undecided or timed out
   (`PROOF_SECONDS`, 3600 s by default), and anything else fails the target.
-  The results below are from commit 3da07f5, one core each.
+  The first four results below are from commit 3da07f5 and the last three
+  from commit 0860737, one core each.
 
   | Command | Input | Engine | Result | Time | Memory |
   |---|---|---|---|---|---|
@@ -165,6 +167,9 @@ release run from a clean checkout has not been started.
   | `prove.sh lane_base` | mutant | `smtbmc z3`, induction depth 1 | proved | 7 s | 56 MB |
   | `prove.sh third_last_load` | inverse loaded | `abc bmc3`, depth 40 | counterexample, `issue_last` at step 32 | 802 s | 317 MB |
   | `prove.sh lane_base_any` | no assumption | `smtbmc yices`, depth 20 | counterexample, `req_valid` at step 9 | 3 s | 45 MB |
+  | `prove.sh lane_base_env`, `PROOF_SECONDS=1200` | the assumption, asserted on the RTL | `abc pdr` | timed out, undecided (frame 43) | 1,200 s | 323 MB |
+  | `prove.sh lane_base_env_bound` | the assumption, asserted on the RTL | `abc bmc3`, depth 60 | no counterexample (exit 3) | 24 s | 321 MB |
+  | `prove.sh lane_base_env_spoiled` | queued base on the issue bus | `abc bmc3`, depth 40 | counterexample, `base_held` at step 30 | 20 s | 318 MB |
 
   ABC's `scorr` merges the registers that it proves equal by induction
   before PDR starts, and PDR then closes the rest. Without it PDR on the
@@ -173,6 +178,47 @@ release run from a clean checkout has not been started.
   induction in seconds, while yices had not ended after 20 minutes. The
   invariants were seen failing on the twins' inputs with them kept in
   (the tag word at step 9, the `third_last` phase relation at step 17).
+
+  The environment harness (`lane_base_env`) asserts the base miter's
+  assumption on the RTL. It holds the whole top, started from zeros with
+  every input free (reset included) as the miter is, and reads lane 0's own
+  `rst`, `issue_valid`, `issue_base` and `busy`. The clock gates are taken
+  as open, because every unit in the cone sits behind a root gate with the
+  same enable. The thread and transmit units, the base delay line, lane 0,
+  the adder tree, the accumulator and the arbiter's lane 0 queue, credits
+  and routes are RTL. The register file, ingress, weight unit and SRAMs,
+  the other lanes' products and the tests that only hold issue back (data
+  readiness, arbiter age order and ingress priority, output room) are cut
+  to free inputs, which only adds behaviour. The script gives the reason
+  for each cut. What remains is 374 register bits.
+
+  A proof has to carry this argument. The base changes only when no line
+  runs, a line ends only when its last point has retired, and a point
+  retires five cycles after the adder tree takes its last group. Once the
+  emission's last group is taken, lane 0 holds no group, tap or window, so
+  `busy` is low before the base can change. The argument also needs a
+  thread's floor queue (two points) never to overflow. While the first
+  point's last group is in the adder tree, at most four groups of the
+  second point have been taken. With at most 16 groups in flight, the
+  third point's last group can therefore be issued one cycle after the
+  first point retires at the earliest.
+
+  PDR did not decide. It timed out at frame 43 in the run above and
+  after 2,700 s (409 MB) in an earlier run on the same harness, so the
+  assumption is still not proved. The 1,200 s run exited with 1 instead of
+  3, because the closing grep of `prove.sh` found no `DONE` line, which
+  commit b2b27de mends. An induction with helper invariants over the
+  accumulator's group queue (the group index of each
+  queued group, the groups of a thread in order point after point, the
+  ends in the queue and the adder tree counted against the thread's floor
+  queue, the groups after a retiring end) did not return within 25 minutes
+  with yices, and the same invariants under PDR (outputs joined by
+  `orpos`) were undecided after 40 minutes, so they are not part of the
+  harness. The bounded check found no counterexample in the first 60
+  cycles from zeros, and the spoiled thread unit, which shows the queued
+  emission's base on the issue bus, fails at step 30. These three runs are
+  not part of `make mutant-proofs`, since an undecided proof would fail it
+  on every run.
 - The floor term `~limit[i]` stuck at 0 in the thread unit, which held the
   ring back for a cycle at round steps, is caught by the fill behind a held
   output in the backpressure run.
