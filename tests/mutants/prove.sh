@@ -17,6 +17,10 @@ case $mutation in
     job=lane_base
     cp rtl/bf_sqrt.sv rtl/bf_lane.sv tests/mutants/lane_base_miter.sv tests/mutants/lane_base.sby "$out"
     ;;
+  lane_base_env | lane_base_env_bound | lane_base_env_spoiled)
+    job=lane_base_env
+    cp rtl/*.sv tests/mutants/lane_base_env.sv tests/mutants/lane_base_env.sby "$out"
+    ;;
   *)
     echo "unknown mutation $mutation" >&2
     exit 2
@@ -25,7 +29,8 @@ esac
 
 # the survivors are proved, the spoiled inputs only need a counterexample
 case $mutation in
-  third_last | lane_base) task=prove ;;
+  third_last | lane_base | lane_base_env) task=prove ;;
+  lane_base_env_bound) task=bound ;;
   *) task=twin ;;
 esac
 
@@ -48,6 +53,11 @@ case $mutation in
     # spoiled input: the base may change while the lane still holds tags
     sed -i '/assume (issue_base\[13\] == held_bit);/d' "$out/lane_base_miter.sv"
     ! grep -q 'assume (' "$out/lane_base_miter.sv"
+    ;;
+  lane_base_env_spoiled)
+    # spoiled input: the issue bus shows a queued emission's base while the current one still issues
+    sed -i 's/^  assign issue_base = current_base;$/  assign issue_base = pending_valid ? pending_base : current_base;/' "$out/bf_thread_ctl.sv"
+    grep -q 'assign issue_base = pending_valid ? pending_base : current_base;' "$out/bf_thread_ctl.sv"
     ;;
 esac
 
@@ -84,11 +94,11 @@ elif grep -q 'successful proof by k-induction' sby.log; then
 elif grep -q 'pdr' <<< "$engine"; then
   reached="pdr $(grep -o 'frame [0-9]*' sby.log | tail -n 1 || true)"
 elif grep -q 'bmc3' <<< "$engine"; then
-  reached="bmc frame $(grep -o 'engine_0: *[0-9]* +' sby.log | tail -n 1 | grep -o '[0-9]*' || true)"
+  reached="bmc frame $(sed -n 's/.*engine_0: *\([0-9]*\) +.*/\1/p' sby.log | tail -n 1)"
 else
   reached="step $(grep -o 'assertions in step [0-9]*' "$log" 2>/dev/null | tail -n 1 | grep -o '[0-9]*$' || true)"
 fi
 
 echo "$mutation: $verdict, $seconds s, $((kilobytes / 1024)) MB, $engine, $reached"
-grep 'DONE' sby.log | tail -n 1
+grep 'DONE' sby.log | tail -n 1 || true
 exit "$code"
