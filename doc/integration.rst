@@ -11,6 +11,10 @@ time the block. Port functions and protocols are in the interface
 specification, and the reasons behind the block's own plan are in the
 specification.
 
+The figures here are those of release 1.0 (commit bb29592). They were
+measured on run 16's final database, which the release run built again
+exactly (the same DEF, netlist and views).
+
 Pins
 ----
 

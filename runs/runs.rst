@@ -157,6 +157,14 @@ run 16     RTL        detailed route    -14.8        n/a       +1.2       n/a   
                       sign-off          +4.5         0         +4.5       n/a       0 shorts     15,225
                       (PASS, 29                                                                  um2 of
                       checks)                                                                    cells
+release    bb29592    make signoff      -14.8        n/a       +1.2       n/a       0            as run 16  ``release.rst``
+           (RTL       from a clean      (routed,               (FF)
+           4601a0c)   checkout, as      extracted)
+                      run 16
+                      sign-off          +4.5         0         +4.5       n/a       0 shorts     15,225
+                      (PASS, 28                                (FF)                              um2 of
+                      checks; lock                                                               cells
+                      n/a)
 =========  =========  ================  ===========  ========  =========  ========  ===========  =========  ===========================
 
 Timing is at SS in ``func`` with 5% derates and 27 ps uncertainty, with
