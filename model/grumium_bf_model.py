@@ -1,5 +1,6 @@
 import math
 from dataclasses import dataclass, field
+from functools import cached_property
 
 THREADS = 8
 CHANNELS = 64
@@ -149,9 +150,44 @@ def receive_delay(px, pz, xe, t_x):
     return limit(t_x + receive_distance(px, pz, xe))
 
 
-def floor_word(base, t_x, px, pz, lo, hi):
-    r_min = receive_distance(px, pz, max(lo, min(px, hi)))
-    return base + (limit(t_x + r_min) >> 6)
+def crossing_point(line, transmit):
+    # last point on the near side of the focal depth for a line going deeper,
+    # else the last point at or beyond it; pz is monotonic along a line
+    rising = line.step_z > 0
+    found = 0
+    for k in range(line.points):
+        px, pz = point_position(line, k)
+        if (pz < transmit.vz) == rising:
+            found = k
+    return point_position(line, found)
+
+
+def floor_word(base, line, k, transmit, lo, hi, end, crossing):
+    # a lower bound of the first word read by points k to the line's last point, taken
+    # over the box of point k and the last point
+    px, pz = point_position(line, k)
+    x_low, x_high = min(px, end[0]), max(px, end[0])
+    z_low, z_high = min(pz, end[1]), max(pz, end[1])
+    vx, vz = transmit.vx, transmit.vz
+
+    rising = line.step_z > 0
+    inside = pz < vz
+    between = transmit.tv >= 0 and (inside if rising else end[1] < vz)
+    if between:
+        near = (px, pz) if rising or inside else crossing
+        far = crossing if rising else end
+        dx = max(abs(near[0] - vx), abs(far[0] - vx))
+        dz = max(abs(near[1] - vz), abs(far[1] - vz))
+        t_low = transmit.tv - sqrt36(sat16(dx) ** 2 + sat16(dz) ** 2)
+    else:
+        dx = max(0, vx - x_high, x_low - vx)
+        dz = max(0, vz - z_high, z_low - vz)
+        t_low = transmit.tv + sqrt36(sat16(dx) ** 2 + sat16(dz) ** 2)
+
+    top = lo if lo > hi else hi
+    gap = max(0, lo - x_high, x_low - top)
+    r_low = sqrt36(sat16(gap) ** 2 + z_low ** 2)
+    return base + (limit(t_low + r_low) >> 6)
 
 
 def need_word(base, t_x, px, pz, lo, hi):
@@ -382,6 +418,14 @@ class LineRun:
     transmit: TransmitDescriptor
     points: list = field(default_factory=list)
 
+    @cached_property
+    def end(self):
+        return point_position(self.descriptor, self.descriptor.points - 1)
+
+    @cached_property
+    def crossing(self):
+        return crossing_point(self.descriptor, self.transmit)
+
     @property
     def samples(self):
         return [point.sample for point in self.points]
@@ -419,7 +463,7 @@ def run_point(line, k, base, registers, emission_set, geometry, zones, out_shift
     t_x = transmit_term(px, pz, line.transmit)
     lo = geometry.xe(descriptor.first)
     hi = geometry.xe(descriptor.last)
-    floor = floor_word(base, t_x, px, pz, lo, hi)
+    floor = floor_word(base, descriptor, k, line.transmit, lo, hi, line.end, line.crossing)
     need = need_word(base, t_x, px, pz, lo, hi)
     zone = zone_of(k, zones)
 

@@ -234,6 +234,54 @@ def test_reads_lie_between_floor_and_need():
             model.run_point(run, k, 0, registers, 0, registers.geometry, registers.zones, 6, 0)
 
 
+def test_floor_covers_the_rest_of_the_line():
+    # lines going deeper, rising toward the array and running sideways, under
+    # diverging and focused transmits, many of them crossing the focal depth
+    generator = random.Random(5)
+    registers = RegisterFile()
+    for address in range(0x800, 0xC00, 4):
+        registers.write(address, 0x01010101, set())
+    crossings = 0
+    for _ in range(300):
+        registers.values[model.GEOM_X0] = generator.randrange(-30000, 0) & 0xFFFFF
+        registers.values[model.GEOM_PITCH] = generator.randrange(200, 1100)
+        registers.values[model.TX_VX] = generator.randrange(-2000, 2000) & 0xFFFF
+        registers.values[model.TX_VZ] = generator.randrange(-2000, 4000) & 0xFFFF
+        registers.values[model.TX_TV] = generator.randrange(-3000, 4000) & 0xFFFFF
+        first = generator.randrange(0, 64)
+        points = generator.randrange(2, 48)
+        line = model.LineDescriptor(generator.randrange(-2000, 2000), generator.randrange(0, 4000),
+                                    generator.randrange(-8192, 8192), generator.randrange(-8192, 8192),
+                                    points, 0, first, generator.randrange(first, 64))
+        run = model.LineRun(0, line, registers.transmit)
+        lowest_read = math.inf
+        reads = []
+        for k in range(points):
+            point = model.run_point(run, k, 0, registers, 0, registers.geometry, registers.zones, 6, 0)
+            run.points.append(point)
+            reads.append(min(point.taus.values()) >> 6)
+        for k, point in enumerate(run.points):
+            assert point.floor_word <= min(reads[k:]), (line, registers.transmit, k)
+        vz = registers.transmit.vz
+        crossings += (run.points[0].pz < vz) != (run.points[-1].pz < vz)
+    assert crossings >= 10
+
+
+def test_floor_of_a_deep_line_is_its_own_point():
+    # a diverging wave and a line going deeper from inside the aperture keep the
+    # floor of each point, so the span allowed to such lines is not reduced
+    geometry = Geometry(gen_cases.PHASED.elem_x0, gen_cases.PHASED.pitch)
+    transmit = TransmitDescriptor(0, fixed4(-40.0), fixed4(-40.0))
+    line = LineDescriptor(fixed4(4.2), fixed4(59.85), 573, 4086, 600, 0, 0, 63)
+    lo, hi = geometry.xe(0), geometry.xe(63)
+    run = model.LineRun(0, line, transmit)
+    for k in range(0, 600, 7):
+        px, pz = point_position(line, k)
+        t_x = transmit_term(px, pz, transmit)
+        own = (t_x + model.receive_distance(px, pz, max(lo, min(px, hi)))) >> 6
+        assert model.floor_word(0, line, k, transmit, lo, hi, run.end, run.crossing) == own
+
+
 def test_echo_pattern():
     h = model.echo_hash(0, 0)
     assert model.echo_sample(0, 0, 0) == model.signed(h & 0xFFFF, 16)

@@ -42,6 +42,11 @@ module bf_thread_ctl #(
   output logic signed [27:0]       request_pz_acc,
   output logic [5:0]               request_aperture_first,
   output logic [5:0]               request_aperture_last,
+  output logic signed [15:0]       request_end_px,
+  output logic [15:0]              request_end_pz,
+  output logic signed [15:0]       request_cross_px,
+  output logic [15:0]              request_cross_pz,
+  output logic                     request_rising,
   output logic signed [15:0]       source_x,
   output logic signed [15:0]       source_z,
   output logic signed [19:0]       source_t,
@@ -243,6 +248,12 @@ module bf_thread_ctl #(
   logic [THREADS-1:0][7:0]         line;
   logic [THREADS-1:0][5:0]         aperture_first;
   logic [THREADS-1:0][5:0]         aperture_last;
+  logic [THREADS-1:0]              setup_wait;
+  logic [THREADS-1:0][15:0]        end_px;
+  logic [THREADS-1:0][15:0]        end_pz;
+  logic [THREADS-1:0][15:0]        cross_px;
+  logic [THREADS-1:0][15:0]        cross_pz;
+  logic [THREADS-1:0]              rising;
 
   // point slots, head first; the head floor stands for the thread's next point
   logic [THREADS-1:0][1:0]         slot_valid;
@@ -286,7 +297,7 @@ module bf_thread_ctl #(
 
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
-      want[t] = running[t] & ~compute_done[t] & 3'(slot_valid[t][0]) + 3'(slot_valid[t][1]) + 3'(outstanding[t]) < 3'd2;
+      want[t] = running[t] & ~compute_done[t] & ~setup_wait[t] & 3'(slot_valid[t][0]) + 3'(slot_valid[t][1]) + 3'(outstanding[t]) < 3'd2;
       want[t] = want[t] & ~(request_valid & request_thread == 3'(t));
     end
     request_index = '0;
@@ -332,6 +343,11 @@ module bf_thread_ctl #(
     step_z_pick = '0;
     request_aperture_first = '0;
     request_aperture_last = '0;
+    request_end_px = '0;
+    request_end_pz = '0;
+    request_cross_px = '0;
+    request_cross_pz = '0;
+    request_rising = 1'b0;
     for (int t = 0; t < THREADS; t++) begin
       request_point |= {13{request_select[t]}} & point_next[t];
       final_pick |= {13{request_select[t]}} & final_point[t];
@@ -341,6 +357,11 @@ module bf_thread_ctl #(
       step_z_pick |= {14{request_select[t]}} & step_z[t];
       request_aperture_first |= {6{request_select[t]}} & aperture_first[t];
       request_aperture_last |= {6{request_select[t]}} & aperture_last[t];
+      request_end_px |= {16{request_select[t]}} & end_px[t];
+      request_end_pz |= {16{request_select[t]}} & end_pz[t];
+      request_cross_px |= {16{request_select[t]}} & cross_px[t];
+      request_cross_pz |= {16{request_select[t]}} & cross_pz[t];
+      request_rising |= request_select[t] & rising[t];
     end
   end
 
@@ -360,6 +381,118 @@ module bf_thread_ctl #(
   assign point_load = start ? '0 : point_step;
   assign px_low_load = start ? '0 : px_step[7:0];
   assign pz_outer_load = start ? '0 : {pz_step[27:24], pz_step[7:0]};
+
+  // line set-up, one thread after another before its first point: the last point, and the
+  // last point short of the focal depth for a line going deeper or the last one at or
+  // beyond it otherwise, found by a binary search on the monotonic depth
+  function automatic logic [15:0] x_of(input logic signed [19:0] wide);
+    if (wide[19:15] == '0 || wide[19:15] == '1) begin
+      return wide[15:0];
+    end
+    return wide[19] ? 16'h8000 : 16'h7FFF;
+  endfunction
+
+  function automatic logic [15:0] z_of(input logic signed [19:0] wide);
+    if (wide[19]) begin
+      return '0;
+    end
+    return wide[18:16] != '0 ? 16'hFFFF : wide[15:0];
+  endfunction
+
+  logic               setup_busy;
+  logic [2:0]         setup_thread;
+  logic [3:0]         setup_bit;
+  logic [2:0]         setup_next;
+  logic               setup_rising;
+  logic [12:0]        setup_final;
+  logic [27:0]        setup_step_x;
+  logic [27:0]        setup_step_z;
+  logic [27:0]        setup_end_x;
+  logic [27:0]        setup_end_z;
+  logic [27:0]        setup_cross_x;
+  logic [27:0]        setup_cross_z;
+  logic [12:0]        setup_cross_point;
+  logic [27:0]        probe_x;
+  logic [27:0]        probe_z;
+  logic [12:0]        probe_point;
+  logic [15:0]        probe_depth;
+  logic               probe_inside;
+  logic               probe_take;
+  logic               setup_load;
+  logic               setup_store;
+
+  always_comb begin
+    setup_next = '0;
+    for (int t = THREADS - 1; t >= 0; t--) begin
+      if (setup_wait[t]) begin
+        setup_next = 3'(t);
+      end
+    end
+  end
+
+  assign setup_load = ~setup_busy & |setup_wait & ~start;
+  assign setup_store = setup_busy & setup_bit == '0;
+
+  assign probe_x = setup_cross_x + setup_step_x;
+  assign probe_z = setup_cross_z + setup_step_z;
+  assign probe_point = setup_cross_point | 13'(1) << setup_bit;
+  assign probe_depth = z_of(probe_z[27:8]);
+  assign probe_inside = $signed({1'b0, probe_depth}) < $signed(17'(source_z));
+  assign probe_take = probe_point <= setup_final & probe_inside == setup_rising;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      setup_busy <= 1'b0;
+    end else if (setup_load) begin
+      setup_busy <= 1'b1;
+    end else if (setup_store) begin
+      setup_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup_load) begin
+      setup_thread <= setup_next;
+      setup_bit <= 4'd12;
+      setup_rising <= ~step_z[setup_next][13] & step_z[setup_next] != '0;
+      setup_final <= final_point[setup_next];
+      setup_step_x <= {{2{step_x[setup_next][13]}}, step_x[setup_next], 12'd0};
+      setup_step_z <= {{2{step_z[setup_next][13]}}, step_z[setup_next], 12'd0};
+      setup_end_x <= px_acc[setup_next];
+      setup_end_z <= pz_acc[setup_next];
+      setup_cross_x <= px_acc[setup_next];
+      setup_cross_z <= pz_acc[setup_next];
+      setup_cross_point <= '0;
+    end else if (setup_busy) begin
+      setup_bit <= setup_bit - 4'd1;
+      setup_step_x <= {setup_step_x[27], setup_step_x[27:1]};
+      setup_step_z <= {setup_step_z[27], setup_step_z[27:1]};
+      if (setup_final[setup_bit]) begin
+        setup_end_x <= end_x_sum;
+        setup_end_z <= end_z_sum;
+      end
+      if (probe_take) begin
+        setup_cross_x <= probe_x;
+        setup_cross_z <= probe_z;
+        setup_cross_point <= probe_point;
+      end
+    end
+  end
+
+  // the last bit's sums go straight to the thread
+  logic [27:0] end_x_sum;
+  logic [27:0] end_z_sum;
+  logic [19:0] stored_end_x;
+  logic [19:0] stored_end_z;
+  logic [19:0] stored_cross_x;
+  logic [19:0] stored_cross_z;
+
+  assign end_x_sum = setup_end_x + setup_step_x;
+  assign end_z_sum = setup_end_z + setup_step_z;
+  assign stored_end_x = setup_final[0] ? end_x_sum[27:8] : setup_end_x[27:8];
+  assign stored_end_z = setup_final[0] ? end_z_sum[27:8] : setup_end_z[27:8];
+  assign stored_cross_x = probe_take ? probe_x[27:8] : setup_cross_x[27:8];
+  assign stored_cross_z = probe_take ? probe_z[27:8] : setup_cross_z[27:8];
 
   for (genvar t = 0; t < THREADS; t++) begin : gen_thread
     logic launch;
@@ -395,6 +528,26 @@ module bf_thread_ctl #(
         line[t] <= line_number[t];
         aperture_first[t] <= line_first[t];
         aperture_last[t] <= line_last[t];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        setup_wait[t] <= 1'b0;
+      end else if (launch) begin
+        setup_wait[t] <= line_points[t] != '0;
+      end else if (setup_store && setup_thread == t) begin
+        setup_wait[t] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (setup_store && setup_thread == t) begin
+        end_px[t] <= x_of(stored_end_x);
+        end_pz[t] <= z_of(stored_end_z);
+        cross_px[t] <= x_of(stored_cross_x);
+        cross_pz[t] <= z_of(stored_cross_z);
+        rising[t] <= setup_rising;
       end
     end
 

@@ -11,6 +11,11 @@ module bf_tx_delay (
   input  logic signed [27:0] request_pz_acc,
   input  logic [5:0]         request_aperture_first,
   input  logic [5:0]         request_aperture_last,
+  input  logic signed [15:0] request_end_px,
+  input  logic [15:0]        request_end_pz,
+  input  logic signed [15:0] request_cross_px,
+  input  logic [15:0]        request_cross_pz,
+  input  logic               request_rising,
 
   input  logic signed [15:0] source_x,
   input  logic signed [15:0] source_z,
@@ -73,6 +78,11 @@ module bf_tx_delay (
   logic signed [27:0] first_pz_acc;
   logic [5:0]         first_aperture_first;
   logic [5:0]         first_aperture_last;
+  logic signed [15:0] first_end_px;
+  logic [15:0]        first_end_pz;
+  logic signed [15:0] first_cross_px;
+  logic [15:0]        first_cross_pz;
+  logic               first_rising;
 
   always_ff @(posedge clk) begin
     if (phase[4] && request_valid) begin
@@ -83,6 +93,11 @@ module bf_tx_delay (
       first_pz_acc <= request_pz_acc;
       first_aperture_first <= request_aperture_first;
       first_aperture_last <= request_aperture_last;
+      first_end_px <= request_end_px;
+      first_end_pz <= request_end_pz;
+      first_cross_px <= request_cross_px;
+      first_cross_pz <= request_cross_pz;
+      first_rising <= request_rising;
     end
   end
 
@@ -223,8 +238,6 @@ module bf_tx_delay (
 
   logic [17:0] lo_ax;
   logic [17:0] hi_ax;
-  logic        below;
-  logic        above;
   logic        inverted;
   logic        beyond;
 
@@ -232,21 +245,16 @@ module bf_tx_delay (
     if (phase[2]) begin
       lo_ax <= lo_d[17] ? lo_n : lo_d;
       hi_ax <= hi_d[17] ? hi_n : hi_d;
-      below <= lo_d[17];
-      above <= hi_n[17];
       inverted <= lo_signed > hi_signed;
       beyond <= source_t < 0 || !source_d[17];
     end
   end
 
-  // the clamped point is lo below the aperture or for an inverted one, hi above it
-  logic [17:0] near_ax;
   logic [17:0] far_ax;
 
-  assign near_ax = below || inverted ? lo_ax : above ? hi_ax : '0;
   assign far_ax = lo_ax > hi_ax ? lo_ax : hi_ax;
 
-  // squarer: pz^2 usable in phase 3, ax^2 in 4, az^2 in 0, near^2 in 1, far^2 in 2
+  // squarer: pz^2 usable in phase 3, ax^2 in 4, az^2 in 0 and far^2 in 2
   logic [15:0] operand;
   logic [15:0] low_square;
   logic [15:0] byte_product;
@@ -257,7 +265,6 @@ module bf_tx_delay (
     case (1'b1)
       phase[0]: operand <= pz_next;
       phase[1], phase[2]: operand <= source_abs[17:16] != '0 ? 16'hFFFF : source_abs[15:0];
-      phase[3]: operand <= near_ax[17:16] != '0 ? 16'hFFFF : near_ax[15:0];
       default: operand <= far_ax[17:16] != '0 ? 16'hFFFF : far_ax[15:0];
     endcase
   end
@@ -268,6 +275,130 @@ module bf_tx_delay (
     byte_product <= operand[7:0] * operand[15:8];
     high_square <= operand[15:8] * operand[15:8];
     square <= 32'(low_square) + {7'd0, byte_product, 9'd0} + {high_square, 16'd0};
+  end
+
+  // floor bound over the rest of the line, from the box of this point and the last one.
+  // a focused transmit gives points short of the focal depth t_v - dv, so while any such
+  // point remains, dv is bounded from above over the box of those points instead
+  logic signed [17:0] point_x;
+  logic signed [17:0] point_z;
+  logic signed [17:0] end_x;
+  logic signed [17:0] end_z;
+  logic signed [17:0] cross_x;
+  logic signed [17:0] cross_z;
+  logic signed [17:0] source_x_wide;
+  logic signed [17:0] source_z_wide;
+  logic               point_inside;
+  logic               end_inside;
+  logic               between_next;
+  logic               near_point;
+
+  assign point_x = 18'(px);
+  assign point_z = {2'b00, pz};
+  assign end_x = 18'(first_end_px);
+  assign end_z = {2'b00, first_end_pz};
+  assign cross_x = 18'(first_cross_px);
+  assign cross_z = {2'b00, first_cross_pz};
+  assign source_x_wide = 18'(source_x);
+  assign source_z_wide = 18'(source_z);
+  assign point_inside = point_z < source_z_wide;
+  assign end_inside = end_z < source_z_wide;
+  assign between_next = ~source_t[19] & (first_rising ? point_inside : end_inside);
+  assign near_point = first_rising | point_inside;
+
+  logic signed [17:0] x_low;
+  logic signed [17:0] x_high;
+  logic signed [17:0] corner_x_a;
+  logic signed [17:0] corner_x_b;
+  logic signed [17:0] corner_z_a;
+  logic signed [17:0] corner_z_b;
+  logic               between;
+
+  always_ff @(posedge clk) begin
+    if (phase[1]) begin
+      x_low <= point_x < end_x ? point_x : end_x;
+      x_high <= point_x < end_x ? end_x : point_x;
+      between <= between_next;
+      if (between_next) begin
+        corner_x_a <= near_point ? point_x : cross_x;
+        corner_x_b <= first_rising ? cross_x : end_x;
+        corner_z_a <= near_point ? point_z : cross_z;
+        corner_z_b <= first_rising ? cross_z : end_z;
+      end else begin
+        corner_x_a <= point_x < end_x ? point_x : end_x;
+        corner_x_b <= point_x < end_x ? end_x : point_x;
+        corner_z_a <= point_z < end_z ? point_z : end_z;
+        corner_z_b <= point_z < end_z ? end_z : point_z;
+      end
+    end
+  end
+
+  // distance of the source from the corners a and b: the larger of the two for the points
+  // short of the focal depth, else the distance from the range a to b (a <= b)
+  logic signed [17:0] corner_a;
+  logic signed [17:0] corner_b;
+  logic signed [17:0] source_near;
+  logic signed [17:0] a_above;
+  logic signed [17:0] a_below;
+  logic signed [17:0] b_above;
+  logic signed [17:0] b_below;
+
+  assign corner_a = phase[2] ? corner_x_a : corner_z_a;
+  assign corner_b = phase[2] ? corner_x_b : corner_z_b;
+  assign source_near = phase[2] ? source_x_wide : source_z_wide;
+
+  always_ff @(posedge clk) begin
+    if (phase[2] || phase[3]) begin
+      a_above <= corner_a - source_near;
+      a_below <= source_near - corner_a;
+      b_above <= corner_b - source_near;
+      b_below <= source_near - corner_b;
+    end
+  end
+
+  function automatic logic [17:0] larger(input logic signed [17:0] a, input logic signed [17:0] b);
+    return a > b ? a : b;
+  endfunction
+
+  logic [17:0] source_gap;
+
+  assign source_gap = larger(larger(a_above, between ? a_below : 18'sd0),
+                             larger(b_below, between ? b_above : 18'sd0));
+
+  // gap between the box and the aperture, whose clamp is lo alone when the aperture is inverted
+  logic signed [17:0] gap_low;
+  logic signed [17:0] gap_high;
+  logic [17:0]        aperture_gap;
+
+  always_ff @(posedge clk) begin
+    if (phase[4]) begin
+      gap_low <= lo_signed - x_high;
+      gap_high <= x_low - (inverted ? lo_signed : hi_signed);
+    end
+  end
+
+  assign aperture_gap = larger(larger(gap_low, gap_high), 18'sd0);
+
+  // second squarer: z low usable in phase 4, source x gap in 1, source z gap in 2, aperture gap in 3
+  logic [15:0] bound_operand;
+  logic [15:0] bound_low_square;
+  logic [15:0] bound_byte_product;
+  logic [15:0] bound_high_square;
+  logic [31:0] bound_square;
+
+  always_ff @(posedge clk) begin
+    case (1'b1)
+      phase[1]: bound_operand <= pz < first_end_pz ? pz : first_end_pz;
+      phase[3], phase[4]: bound_operand <= source_gap[17:16] != '0 ? 16'hFFFF : source_gap[15:0];
+      default: bound_operand <= aperture_gap[17:16] != '0 ? 16'hFFFF : aperture_gap[15:0];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    bound_low_square <= bound_operand[7:0] * bound_operand[7:0];
+    bound_byte_product <= bound_operand[7:0] * bound_operand[15:8];
+    bound_high_square <= bound_operand[15:8] * bound_operand[15:8];
+    bound_square <= 32'(bound_low_square) + {7'd0, bound_byte_product, 9'd0} + {bound_high_square, 16'd0};
   end
 
   logic [31:0] first_pz2;
@@ -286,6 +417,10 @@ module bf_tx_delay (
   logic               second_beyond;
   logic [31:0]        second_pz2;
   logic [31:0]        second_ax2;
+  logic               second_between;
+  logic [31:0]        second_z_low2;
+  logic [31:0]        held_square;
+  logic [31:0]        held_square_next;
 
   always_ff @(posedge clk) begin
     if (phase[4]) begin
@@ -296,16 +431,33 @@ module bf_tx_delay (
       second_beyond <= beyond;
       second_pz2 <= first_pz2;
       second_ax2 <= square;
+      second_between <= between;
+      second_z_low2 <= bound_square;
     end
   end
 
-  // roots of the source, near and far squares, usable in phases 4, 0 and 1
+  always_ff @(posedge clk) begin
+    if (phase[1] || phase[3]) begin
+      held_square <= bound_square;
+    end
+    if (phase[2]) begin
+      held_square_next <= bound_square;
+    end
+  end
+
+  // roots of the source and far squares usable in phases 4 and 1, of the bound's source
+  // and aperture squares in phases 2 and 3
   logic [35:0] root_square;
   logic [18:0] root;
+  logic [31:0] root_left;
+  logic [31:0] root_right;
+
+  assign root_left = phase[3] || phase[4] ? held_square : square;
+  assign root_right = phase[0] ? second_ax2 : phase[2] ? second_pz2 : phase[3] ? held_square_next : second_z_low2;
 
   always_ff @(posedge clk) begin
-    if (phase[0] || phase[1] || phase[2]) begin
-      root_square <= 36'(square) + 36'(phase[0] ? second_ax2 : second_pz2);
+    if (!phase[1]) begin
+      root_square <= 36'(root_left) + 36'(root_right);
     end
   end
 
@@ -328,6 +480,8 @@ module bf_tx_delay (
   logic signed [15:0] third_px;
   logic [31:0]        third_pz2;
   logic signed [20:0] third_tx;
+  logic               third_between;
+  logic signed [20:0] third_bound;
 
   always_ff @(posedge clk) begin
     if (phase[4]) begin
@@ -337,21 +491,28 @@ module bf_tx_delay (
       third_px <= second_px;
       third_pz2 <= second_pz2;
       third_tx <= tv_wide + (source_wide ^ {21{~second_beyond}}) + {20'd0, ~second_beyond};
+      third_between <= second_between;
     end
   end
 
-  // third frame: delays limited to 0 .. 2^18 - 1, in words of four samples, near word in
-  // phase 0 and far word in phase 1
+  always_ff @(posedge clk) begin
+    if (phase[2]) begin
+      third_bound <= third_between ? tv_wide - source_wide : tv_wide + source_wide;
+    end
+  end
+
+  // third frame: delays limited to 0 .. 2^18 - 1, in words of four samples, far word in
+  // phase 1 and floor word in phase 3
   logic signed [21:0] delay;
   logic [11:0]        word;
   logic [15:0]        word_sum;
 
-  assign delay = 22'(third_tx) + 22'(root);
+  assign delay = 22'(phase[3] ? third_bound : third_tx) + 22'(root);
   assign word = delay[21] ? 12'd0 : delay[20:18] != '0 ? 12'hFFF : 12'(delay >> 6);
   assign word_sum = base + 16'(word) + 16'(phase[1]);
 
   always_ff @(posedge clk) begin
-    if (phase[0]) begin
+    if (phase[3]) begin
       result_floor <= word_sum;
     end
     if (phase[1]) begin
@@ -363,11 +524,11 @@ module bf_tx_delay (
     if (rst) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= third_valid & phase[2];
+      result_valid <= third_valid & phase[3];
     end
   end
 
-  // the third frame holds its fields until phase 4, past the cycle in which the result is taken
+  // the third frame holds its fields through phase 4, the cycle in which the result is taken
   assign result_thread = third_thread;
   assign result_last = third_last;
   assign result_zone = third_zone;

@@ -295,6 +295,11 @@ module grumium_bf #(
   logic signed [27:0] request_pz_acc;
   logic [5:0]         request_aperture_first;
   logic [5:0]         request_aperture_last;
+  logic signed [15:0] request_end_px;
+  logic [15:0]        request_end_pz;
+  logic signed [15:0] request_cross_px;
+  logic [15:0]        request_cross_pz;
+  logic               request_rising;
   logic signed [15:0] source_x;
   logic signed [15:0] source_z;
   logic signed [19:0] source_t;
@@ -380,6 +385,11 @@ module grumium_bf #(
     .request_pz_acc         (request_pz_acc),
     .request_aperture_first (request_aperture_first),
     .request_aperture_last  (request_aperture_last),
+    .request_end_px         (request_end_px),
+    .request_end_pz         (request_end_pz),
+    .request_cross_px       (request_cross_px),
+    .request_cross_pz       (request_cross_pz),
+    .request_rising         (request_rising),
     .source_x               (source_x),
     .source_z               (source_z),
     .source_t               (source_t),
@@ -445,6 +455,11 @@ module grumium_bf #(
     .request_pz_acc         (request_pz_acc),
     .request_aperture_first (request_aperture_first),
     .request_aperture_last  (request_aperture_last),
+    .request_end_px         (request_end_px),
+    .request_end_pz         (request_end_pz),
+    .request_cross_px       (request_cross_px),
+    .request_cross_pz       (request_cross_pz),
+    .request_rising         (request_rising),
     .source_x               (source_x),
     .source_z               (source_z),
     .source_t               (source_t),
