@@ -28,7 +28,7 @@ only the plan's text changed. R11 changed the RTL, the model and the plan.
        channel's word, so the point never retires (deadlock).
      - High
      - The floor is ``t_x`` plus the distance to the nearest aperture element,
-       from the same monotonic root. The aperture is a descriptor field. A
+       bounded over the rest of the line, from the same monotonic root. The aperture is a descriptor field. A
        point waits only for ``min(need_word, F + 29)``, which ingress can
        always reach.
      - Bench run ``+test=steered_deep``, bit-exact. RTL assertion in

@@ -111,7 +111,8 @@ requests                                    outcome
 ==========================================  ===================================================================
 ingress write and a lane read of one word   Cannot meet. A point is issued only after every word it reads has
                                             reached its bank, and ingress never writes a word at or below the
-                                            floor, which covers every point issued and not yet summed.
+                                            floor, which covers every point issued and not yet summed and every
+                                            point that a running line can still issue.
 ingress write and lane reads of one bank    The arbiter serves the lanes first, oldest request first. The write
                                             takes the bank in the first cycle no lane is granted it, and after
                                             four cycles of waiting it goes before the lanes.

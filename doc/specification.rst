@@ -196,19 +196,58 @@ The ring follows two rules. No word is read before its write has reached its
 bank. No word is overwritten while a read of it can still be issued or is in
 flight.
 
-For each point of a running line, the transmit unit computes two words from
-the aperture ends ``lo = xe(first)`` and ``hi = xe(last)``:
+For each point ``k`` of a running line, the transmit unit computes two words
+from the aperture ends ``lo = xe(first)`` and ``hi = xe(last)``. ``need_word``
+lies past the last word that the point reads. ``floor_word`` is at most the
+first word read by point ``k`` and by every later point of its line, whose
+last point is ``e``:
 
 .. code-block:: text
 
-   r_min      = sqrt36(sat16(|px - max(lo, min(px, hi))|)^2 + pz^2)
    r_max      = sqrt36(sat16(max(|px - lo|, |px - hi|))^2 + pz^2)
-   floor_word = base + (limit(t_x + r_min) >> 6)
    need_word  = base + (limit(t_x + r_max) >> 6) + 1
+   floor_word = base + (limit(t_low + r_low) >> 6)
 
-``limit`` is the same as for ``tau``. Since ``sqrt36`` is monotonic and
-``|px - xe(c)|`` is at least the distance to the clamped point, every word
-that the point reads lies from ``floor_word`` to ``need_word``.
+``limit`` is the same as for ``tau``. ``r_low`` and ``t_low`` are lower bounds
+of the distance to the nearest aperture point and of the transmit term over
+the box from ``x_low`` to ``x_high`` and from ``z_low`` to ``z_high`` that
+points ``k`` and ``e`` span:
+
+.. code-block:: text
+
+   gap   = max(0, lo - x_high, x_low - max(lo, hi))
+   r_low = sqrt36(sat16(gap)^2 + z_low^2)
+   dx    = max(0, vx - x_high, x_low - vx)
+   dz    = max(0, vz - z_high, z_low - vz)
+   t_low = t_v + sqrt36(sat16(dx)^2 + sat16(dz)^2)
+
+With ``t_v >= 0``, a point short of the focal depth (``pz < vz``) has ``t_x =
+t_v - dv``. While such points remain among points ``k`` to ``e``, the upper
+bound of ``dv`` over them is taken instead, from two corner points ``a`` and
+``b``:
+
+.. code-block:: text
+
+   dx    = max(|xa - vx|, |xb - vx|)
+   dz    = max(|za - vz|, |zb - vz|)
+   t_low = t_v - sqrt36(sat16(dx)^2 + sat16(dz)^2)
+
+For a line going deeper (``step_z > 0``), such points remain while ``pz(k) <
+vz``, ``a`` is point ``k`` and ``b`` is the crossing point ``c``, the last
+point with ``pz < vz``. For any other line they remain while ``pz(e) < vz``,
+``b`` is ``e``, and ``a`` is point ``k`` if ``pz(k) < vz``, else the crossing
+point ``c``, the last point with ``pz >= vz``.
+
+Every coordinate of points ``k`` to ``e`` lies within their box, ``pz`` is
+monotonic along a line, ``sqrt36`` is monotonic and ``dv`` is largest at an
+end of a run of points. Every word that points ``k`` to ``e`` read therefore
+lies at or above ``floor_word``. For a line that goes deeper from inside the
+aperture, away from a diverging source, ``floor_word`` is the first word of
+point ``k`` itself.
+
+Before a thread requests its first point, a set-up of 14 cycles computes
+``e`` and ``c`` from the line's accumulators, ``c`` by a binary search over the
+point index. Threads are set up one at a time, in thread order.
 
 The floor ``F`` is the oldest (modulo 2^16, taken against the round count) of:
 the ``floor_word`` of every issued point that has not yet been summed, the
@@ -223,11 +262,14 @@ is issued only once every channel's word ``min(need_word, F + 29)`` has reached
 its bank. Ingress can always reach that word while the stream flows, so
 neither side waits on the other.
 
-The delays read at one depth point by all running lines must therefore span
-no more than 29 words, from the word of the smallest to the word after the
-largest. A safe rule is a span of 112 samples from the smallest delay to the
-largest. A point beyond it is still issued, its reads beyond ``F + 29`` return
-older ring contents, and ``ERRORS.SPAN`` is set. The block never waits for a
+At one depth point, the ``need_word`` of every running line must therefore
+lie no more than 29 words above the lowest ``floor_word`` of the running
+lines. Where every ``floor_word`` is the point's own first word, a safe rule
+is a span of 112 samples from the smallest delay to the largest. A line whose
+delays fall holds the floor at the lowest word that its remaining points read,
+so that word counts toward the span of each of its points. A point beyond the
+span is still issued, its reads beyond ``F + 29`` return older ring contents,
+and ``ERRORS.SPAN`` is set. The block never waits for a
 word that ingress is not allowed to write.
 
 Aperture and steering limits
@@ -620,7 +662,7 @@ unit                 function
 ===================  ==============================================================
 ``bf_regs``          AXI4-Lite slave and register file (``cfg_clk``)
 ``bf_ingress``       echo stream, rounds, emission base, ring flow control, writes
-``bf_thread_ctl``    threads, emission queue, floor, sweeps and issue
+``bf_thread_ctl``    threads, emission queue, line set-up, floor, sweeps and issue
 ``bf_tx_delay``      transmit term and ring words of each point
 ``bf_lane``          receive delay, window reuse, requests, interpolation, weight
 ``bf_sqrt``          table square root, in every lane and in ``bf_tx_delay``

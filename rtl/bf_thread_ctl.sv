@@ -420,6 +420,8 @@ module bf_thread_ctl #(
   logic               probe_take;
   logic               setup_load;
   logic               setup_store;
+  logic [27:0]        end_x_sum;
+  logic [27:0]        end_z_sum;
 
   always_comb begin
     setup_next = '0;
@@ -480,8 +482,6 @@ module bf_thread_ctl #(
   end
 
   // the last bit's sums go straight to the thread
-  logic [27:0] end_x_sum;
-  logic [27:0] end_z_sum;
   logic [19:0] stored_end_x;
   logic [19:0] stored_end_z;
   logic [19:0] stored_cross_x;
