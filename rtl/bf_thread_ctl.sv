@@ -494,6 +494,16 @@ module bf_thread_ctl #(
   assign stored_cross_x = probe_take ? probe_x[27:8] : setup_cross_x[27:8];
   assign stored_cross_z = probe_take ? probe_z[27:8] : setup_cross_z[27:8];
 
+  logic [15:0] setup_end_px;
+  logic [15:0] setup_end_pz;
+  logic [15:0] setup_cross_px;
+  logic [15:0] setup_cross_pz;
+
+  assign setup_end_px = x_of(stored_end_x);
+  assign setup_end_pz = z_of(stored_end_z);
+  assign setup_cross_px = x_of(stored_cross_x);
+  assign setup_cross_pz = z_of(stored_cross_z);
+
   for (genvar t = 0; t < THREADS; t++) begin : gen_thread
     logic launch;
     logic pop;
@@ -543,10 +553,10 @@ module bf_thread_ctl #(
 
     always_ff @(posedge clk) begin
       if (setup_store && setup_thread == t) begin
-        end_px[t] <= x_of(stored_end_x);
-        end_pz[t] <= z_of(stored_end_z);
-        cross_px[t] <= x_of(stored_cross_x);
-        cross_pz[t] <= z_of(stored_cross_z);
+        end_px[t] <= setup_end_px;
+        end_pz[t] <= setup_end_pz;
+        cross_px[t] <= setup_cross_px;
+        cross_pz[t] <= setup_cross_pz;
         rising[t] <= setup_rising;
       end
     end
