@@ -21,13 +21,13 @@ CI_PLAN := \
   own_xprop:1:synth \
   floorplan_spoiled:1:scan \
   early:$(CI_CORES):gplace \
-  targets:1:gplace \
   slices:1:gplace \
-  targets_spoiled:1:gplace \
   slices_spoiled:1:gplace \
   scan_shift:2:stitch \
   pin_table_spoiled:1:pdn \
-  own_slvt:2:stitch
+  own_slvt:2:stitch \
+  targets:1:stitch \
+  targets_spoiled:1:stitch
 
 CI_STEPS := $(foreach entry,$(CI_PLAN),$(firstword $(subst :, ,$(entry))))
 
@@ -51,8 +51,9 @@ ci_function:
 ci_early:
 	signoff run signoff/grumium_bf.toml --early build/flow/gplace.odb -j $(CI_CORES)
 
+# every target on the stitched database, the chains included
 ci_targets:
-	openroad -no_init -exit flow/check_targets.tcl
+	CHECK_DB=build/flow/stitch.odb CHAINS_STITCHED=1 openroad -no_init -exit flow/check_targets.tcl
 
 ci_slices:
 	openroad -no_init -exit flow/slice_report.tcl

@@ -8,6 +8,19 @@ proc plain {name} {
   return [string map {\\ {}} $name]
 }
 
+# the instance that drives a net
+proc driver {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 proc lane_bands {} {
   global block
   set boxes {}
@@ -166,6 +179,48 @@ switch $spoil {
       odb::dbInst_create $block $master spoil_grow_$i
     }
     puts [format "spoiled: %d flops added, %.0f um2 on %.0f um2 of cells" $count [expr {$count * $flop_area}] $cell_area]
+  }
+  chain_break {
+    # the first flop of chain 5 shifts its own output again
+    set net [$block findNet scan_chain_5_in]
+    set link ""
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set link $iterm
+        }
+      }
+    }
+    if {$link eq ""} {
+      puts "no scan input on scan_chain_5_in"
+      exit 1
+    }
+    set inst [$link getInst]
+    $link disconnect
+    $link connect [[$inst findITerm QN] getNet]
+    puts "spoiled: [plain [$inst getName]] shifts its own QN, chain 5 broken"
+  }
+  chain_long {
+    # The last two flops of chain 0 move to the end of chain 1. Two are
+    # moved, so that the spread exceeds one flop whichever chain was longer.
+    set short_buffer [driver [[$block findBTerm {scan_out[0]}] getNet]]
+    set long_buffer [driver [[$block findBTerm {scan_out[1]}] getNet]]
+    set moved_last [driver [[$short_buffer findITerm A] getNet]]
+    set moved_first [driver [[$moved_last findITerm SI] getNet]]
+    if {![string match SDF* [[$moved_first getMaster] getName]]} {
+      puts "chain 0 does not end in two flops"
+      exit 1
+    }
+
+    set link [[$moved_first findITerm SI] getNet]
+    set tail [[$long_buffer findITerm A] getNet]
+    [$short_buffer findITerm A] disconnect
+    [$short_buffer findITerm A] connect $link
+    [$moved_first findITerm SI] disconnect
+    [$moved_first findITerm SI] connect $tail
+    [$long_buffer findITerm A] disconnect
+    [$long_buffer findITerm A] connect [[$moved_last findITerm QN] getNet]
+    puts "spoiled: [plain [$moved_first getName]] and [plain [$moved_last getName]] moved from the end of chain 0 to the end of chain 1"
   }
   default {
     puts "unknown spoil $spoil"

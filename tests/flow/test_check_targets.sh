@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-database=${CHECK_DB:-build/flow/gplace.odb}
+database=${CHECK_DB:-build/flow/stitch.odb}
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
 failures=0
@@ -19,7 +19,7 @@ expect() {
 
 # true when the check fails, with its output kept
 fails_on() {
-  ! CHECK_DB=$1 openroad -no_init -exit flow/check_targets.tcl > "$2" 2>&1
+  ! CHECK_DB=$1 CHAINS_STITCHED=1 openroad -no_init -exit flow/check_targets.tcl > "$2" 2>&1
 }
 
 spoil() {
@@ -32,6 +32,7 @@ spoil() {
 fails_on "$database" "$scratch/clean.log" || true
 expect "pins pass on $database" grep -q '^PASS  pins ' "$scratch/clean.log"
 expect "macro orientation passes on $database" grep -q '^PASS  macro_orientation ' "$scratch/clean.log"
+expect "chains pass on $database" grep -q '^PASS  chains ' "$scratch/clean.log"
 
 # echo input on the east edge
 spoil pin
@@ -42,5 +43,16 @@ expect "a moved pin fails the pins check" grep -q '^FAIL  pins .*s_echo_tvalid' 
 spoil macro
 expect "a turned bank fails the run" fails_on "$scratch/macro.odb" "$scratch/macro_check.log"
 expect "a turned bank fails the orientation check" grep -q '^FAIL  macro_orientation ' "$scratch/macro_check.log"
+
+# chain 5 broken at its first flop
+spoil chain_break
+expect "a broken link fails the run" fails_on "$scratch/chain_break.odb" "$scratch/chain_break_check.log"
+expect "a broken link fails the chains check" grep -q '^FAIL  chains .*chain 5 after 0 flops' "$scratch/chain_break_check.log"
+
+# chain 1 longer by two flops of chain 0
+spoil chain_long
+expect "a longer chain fails the run" fails_on "$scratch/chain_long.odb" "$scratch/chain_long_check.log"
+expect "a longer chain fails the chains check on balance alone" \
+  grep -qE '^FAIL  chains +16 chains of [0-9]+ to [0-9]+ flops, 0 flops outside them' "$scratch/chain_long_check.log"
 
 exit $((failures > 0))

@@ -271,7 +271,7 @@ It repeated run 16 exactly, stage reports included, so each figure is run
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement and scan stitching, `signoff run --early` on the globally placed database, the floorplan and scan target check, the lane-slice report and the frozen-outline guard, each with its spoiled-input test, the scan shift simulation, and the own checks that need no routed database. The steps run side by side on at most 8 threads (`CI_THREADS`), each once the flow stages that it reads are built, and each writes its log to `build/ci/` |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement and scan stitching, `signoff run --early` on the globally placed database, the floorplan and scan target check on the stitched database (chains included), the lane-slice report and the frozen-outline guard, each with its spoiled-input test, the scan shift simulation, and the own checks that need no routed database. The steps run side by side on at most 8 threads (`CI_THREADS`), each once the flow stages that it reads are built, and each writes its log to `build/ci/` |
 | `make place` | synthesis, scan-flop swap, floorplan, power grid, global placement and placement into `build/flow/` (`FLOW_DIR` to change it, `LANES` 6 by default) |
 | `make gds` | the stages after placement: `stitch`, `cts`, `groute` (global routing, then `GROUTE_ROUNDS`, 2 by default, rounds of repair on its estimate and global routing again), `route`, `eco` (timing ECO on the routed database), `fill`, `final` and the GDS (routing on `ROUTE_THREADS`, 12 by default, the detailed router running to its own end unless `ROUTE_ITERS` caps it for a trial; the ECO (`ECO_ROUTE=1`, the default) repairs slew and hold with buffers and setup by threshold swaps and routes the changed nets again, `ECO_ROUTE=0` swaps thresholds only; routing violations are carried on to the GDS, where sign-off's routing check lists them, unless `STRICT_ROUTE=1`) |
 | `make signoff` | everything to the GDS, the hand-off views (which sign-off holds equal to `views/`), then `signoff run signoff/grumium_bf.toml` on `FLOW_DIR`'s files (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_JOBS` 8 parallel jobs) with the own checks and the view test beside it |
