@@ -409,30 +409,30 @@ to read-only registers answer SLVERR. Writes to the transmit and line
 descriptors answer SLVERR while ``STATUS.DESC_FREE`` is clear (section
 Emission queue).
 
-=========  ==============  ====  ===============================================
-address    register        type  fields
-=========  ==============  ====  ===============================================
-0x000      ID              RO    [31:16] 0x4246, [15:8] threads (8), [7:0] ``LANES``
-0x004      CTRL            RW    [7:0] THREAD_EN, [8] APOD_SET, [11:9] OUT_SHIFT (6)
-0x008      STATUS          RO    [1:0] SETS_HELD, [9:2] RUNNING, [10] QUEUE_FULL,
-                                 [11] ALIGNED, [12] DESC_FREE
-0x00C      ERRORS          W1C   [0] EMIT, [1] SPAN, [2] ORDER
-0x010      EMIT_COUNT      RO    emissions queued since reset, 32 bits
-0x014      SAMPLE_COUNT    RO    output beats since reset, 32 bits
-0x020      GEOM_X0         RW    [19:0] ``elem_x0``
-0x024      GEOM_PITCH      RW    [11:0] ``pitch``
-0x030      TX_VX           RW    [15:0] ``vx``
-0x034      TX_VZ           RW    [15:0] ``vz``
-0x038      TX_TV           RW    [19:0] ``t_v``
-0x040      ZONE1..ZONE15   RW    [12:0] first point of zone 1 to 15, at 0x040 + 4 (z - 1),
-                                 reset 0x1FFF
-0x100      LINE_X0 (t)     RW    [15:0] ``px`` of point 0, Q11.4 signed
-0x104      LINE_Z0 (t)     RW    [15:0] ``pz`` of point 0, Q12.4
-0x108      LINE_STEP (t)   RW    [13:0] ``step_x``, [29:16] ``step_z``, Q1.12 signed
-0x10C      LINE_POINTS (t) RW    [12:0] points (0 runs no point), [23:16] line number
-0x110      LINE_APER (t)   RW    [5:0] first channel, [13:8] last channel
-0x800      WEIGHTS         WO    two sets of 16 zones by 64 bytes
-=========  ==============  ====  ===============================================
+=========  ===============  ====  ===============================================
+address    register         type  fields
+=========  ===============  ====  ===============================================
+0x000      ID               RO    [31:16] 0x4246, [15:8] threads (8), [7:0] ``LANES``
+0x004      CTRL             RW    [7:0] THREAD_EN, [8] APOD_SET, [11:9] OUT_SHIFT (6)
+0x008      STATUS           RO    [1:0] SETS_HELD, [9:2] RUNNING, [10] QUEUE_FULL,
+                                  [11] ALIGNED, [12] DESC_FREE
+0x00C      ERRORS           W1C   [0] EMIT, [1] SPAN, [2] ORDER
+0x010      EMIT_COUNT       RO    emissions queued since reset, 32 bits
+0x014      SAMPLE_COUNT     RO    output beats since reset, 32 bits
+0x020      GEOM_X0          RW    [19:0] ``elem_x0``
+0x024      GEOM_PITCH       RW    [11:0] ``pitch``
+0x030      TX_VX            RW    [15:0] ``vx``
+0x034      TX_VZ            RW    [15:0] ``vz``
+0x038      TX_TV            RW    [19:0] ``t_v``
+0x040      ZONE1..ZONE15    RW    [12:0] first point of zone 1 to 15, at 0x040 + 4 (z - 1),
+                                  reset 0x1FFF
+0x100      LINE_X0 (t)      RW    [15:0] ``px`` of point 0, Q11.4 signed
+0x104      LINE_Z0 (t)      RW    [15:0] ``pz`` of point 0, Q12.4
+0x108      LINE_STEP (t)    RW    [13:0] ``step_x``, [29:16] ``step_z``, Q1.12 signed
+0x10C      LINE_POINTS (t)  RW    [12:0] points (0 runs no point), [23:16] line number
+0x110      LINE_APER (t)    RW    [5:0] first channel, [13:8] last channel
+0x800      WEIGHTS          WO    two sets of 16 zones by 64 bytes
+=========  ===============  ====  ===============================================
 
 The line descriptor of thread ``t`` is at 0x100 + 0x20 t. Every field resets
 to 0 unless shown otherwise; ``LINE_APER`` resets to channels 0 to 63.
@@ -447,12 +447,12 @@ answer SLVERR.
 Clocks
 ------
 
-=========  ==========  ============  =============================================
-clock      port        period        use
-=========  ==========  ============  =============================================
-clk        ``clk``     888.888 ps    everything but the AXI4-Lite slave
-cfg_clk    ``cfg_clk`` 1777.776 ps   AXI4-Lite slave and the register file
-=========  ==========  ============  =============================================
+=========  ===========  ============  =============================================
+clock      port         period        use
+=========  ===========  ============  =============================================
+clk        ``clk``      888.888 ps    everything but the AXI4-Lite slave
+cfg_clk    ``cfg_clk``  1777.776 ps   AXI4-Lite slave and the register file
+=========  ===========  ============  =============================================
 
 ``cfg_clk`` is ``clk`` divided by two outside the block, with its rising edges
 on alternate rising edges of ``clk`` at the pins. The two are timed together
