@@ -107,11 +107,12 @@ Resets
 
 Each domain has its own synchronous, active-low reset: ``rst_n`` on ``clk``
 and ``cfg_rst_n`` on ``cfg_clk``. No flop has an asynchronous reset, so both
-clocks must run while a reset is asserted. Each reset pin feeds one register
-at the top of its domain, so the logic enters reset one cycle after the pin
-falls and leaves it one cycle after the pin rises. A reset held for one cycle
-of its own clock reaches every unit, since the root clock gates are open while
-``rst_n`` is asserted.
+clocks must run while a reset is asserted. ``rst_n`` feeds two registers, the
+core's reset register and the enable register of the root clock gates, and
+``cfg_rst_n`` feeds the register file's reset register. The logic enters reset
+one cycle after the pin falls and leaves it one cycle after the pin rises. A
+reset held for one cycle of its own clock reaches every unit, since the enable
+register opens the root clock gates in the same cycle.
 
 =============  ==================================================================
 reset alone    effect

@@ -524,8 +524,10 @@ constraints add what the requirements leave to the block:
 item                        value and reason
 ==========================  =================================================
 ``rst_n``, ``cfg_rst_n``    half the period of their clock (444 ps and 889 ps).
-                            Each feeds one register at the top of its domain,
-                            so only the path from the south pins is inside.
+                            ``rst_n`` feeds the core's reset register and the
+                            root-gate enable register, and ``cfg_rst_n`` the
+                            register file's reset register, so only the path
+                            from the south pins to them is inside.
 scan ports                  40% of the period, in both modes (2 ns in shift).
                             About 2.9 ns is then left inside to reach the
                             chain ends across the core.
