@@ -112,7 +112,8 @@ core's reset register and the enable register of the root clock gates, and
 ``cfg_rst_n`` feeds the register file's reset register. The logic enters reset
 one cycle after the pin falls and leaves it one cycle after the pin rises. A
 reset held for one cycle of its own clock reaches every unit, since the enable
-register opens the root clock gates in the same cycle.
+register takes ``rst_n`` in the same cycle as the core's reset register and
+opens every root clock gate.
 
 =============  ==================================================================
 reset alone    effect
@@ -122,7 +123,8 @@ reset alone    effect
                counters and errors. The register file, the weights and the
                ring contents are kept. While it is asserted ``s_echo_tready``
                and ``m_bf_tvalid`` are low, the AXI4-Lite write channels are
-               not ready, and register reads go on.
+               not ready from the edge given in the specification (section
+               Resets), and register reads go on.
 ``cfg_rst_n``  Returns every register to its reset value and ends any AXI4-Lite
                transfer without a response. While it is asserted every
                AXI4-Lite ready and valid output is low. Running lines finish

@@ -473,11 +473,16 @@ the pin and leaves reset one cycle after it.
 and the output queue, makes ingress unaligned and clears the counters and
 errors that live in the core. The register file, the weights and the ring
 contents are kept. While it is asserted ``s_echo_tready`` and ``m_bf_tvalid``
-are low and the AXI4-Lite write channels are not ready, since a weight write
-needs the core. Register reads go on.
+are low and register reads go on. The AXI4-Lite write channels are not ready,
+since a weight write needs the core, but they still take a write address or
+data at the first ``cfg_clk`` edge after the ``clk`` edge that samples
+``rst_n`` low. A write taken up to that edge completes. A register write takes
+effect and is answered at once, and a weight or ``ERRORS`` write is made and
+answered once the core leaves reset.
 
 ``cfg_rst_n`` alone returns every register to its reset value and ends any
-AXI4-Lite transfer without a response. While it is asserted every AXI4-Lite
+AXI4-Lite transfer without a response. A weight write that the reset ends
+may or may not reach the SRAM, but never in part. While it is asserted every AXI4-Lite
 ready and valid output is low. Running lines finish with the descriptors that
 they copied, but read the geometry, the zones and ``OUT_SHIFT`` at their reset
 values from then on, so their remaining samples are not defined. No new line
