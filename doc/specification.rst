@@ -435,7 +435,10 @@ address    register         type  fields
 =========  ===============  ====  ===============================================
 
 The line descriptor of thread ``t`` is at 0x100 + 0x20 t. Every field resets
-to 0 unless shown otherwise; ``LINE_APER`` resets to channels 0 to 63.
+to 0 unless shown otherwise; ``LINE_APER`` resets to channels 0 to 63. Bits
+outside the fields read 0, and writes to them are ignored. A first channel
+above the last channel selects no channel, and the line runs to its end with
+samples of 0. The reference model does not accept such a line.
 
 Weight byte ``c`` of zone ``z`` of set ``s`` is at 0x800 + 0x400 s + 0x40 z +
 c. Memory word ``{s, z, c[5:3]}`` holds channels ``8 c[5:3]`` to
