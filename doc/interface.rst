@@ -122,9 +122,15 @@ AXI4-Lite weight write and a weight read    The write takes the SRAM in its cycl
                                             lines never see a change.
 weight write and an emission start          The set is held from the cycle in which the pulse is sampled. A
                                             write that reaches the core in that cycle or later is refused with
-                                            SLVERR.
+                                            SLVERR. A pulse that finds the queue full holds its set for the two
+                                            cycles after its own, in which ``STATUS.SETS_HELD`` shows it and
+                                            writes to it are refused, and is then dropped.
 register write and an emission start        The emission takes ``CTRL`` as it stands in the cycle of the pulse; a
                                             write that lands in the same cycle counts for the next emission.
+geometry or zone write and running lines    Running lines read ``GEOM_X0``, ``GEOM_PITCH`` and ``ZONE1`` to
+                                            ``ZONE15`` as they compute and issue each point, so a write changes
+                                            the points computed after it. A point under way when it lands can
+                                            take part of its values from each, and its sample is not defined.
 descriptor write and a line start           A line copies its descriptor when it starts. A write to ``TX_*`` or
                                             ``LINE_*`` while ``STATUS.DESC_FREE`` is clear is refused with SLVERR
                                             and changes nothing.
