@@ -549,10 +549,13 @@ loads                       10 fF on every port: a ``BUFx4`` input and 50 um of
 Floorplan
 ---------
 
-The outline is a rectangle of aspect 1.6:1, long side east-west, sized for
-48% utilization of the core by the standard cells after the scan swap and
-the nine SRAMs. At ``LANES`` = 6 that is 12,444 um2 of cells and 6,320 um2 of
-SRAM, so the core is 250.1 by 156.3 um inside a 2.16 um margin.
+The core is frozen at 257.796 by 160.92 um (596 rows of 4,774 sites) inside a
+2.16 um margin, so the die is 262.116 by 165.24 um. It was sized for 48%
+utilization at aspect 1.6:1, long side east-west, from run 6's netlist of the
+frozen RTL (87,781 cells after synthesis, about 13,590 um2 of cells after the
+scan swap) and the nine SRAMs (6,320 um2). The release netlist fills 48.1% of
+the core at the floorplan (release run), and the floorplan stage stops on a
+netlist that fills more than 52%.
 
 The eight echo banks form a ring at the centre, in four columns of two. An
 SRAM has its 139 signal pins on one edge (M4), so the two columns of a pair
@@ -645,10 +648,29 @@ unit                 function
 ``bf_clock_gate``    wrapper of ``ICGx1_ASAP7_75t_R``
 ===================  ==============================================================
 
-``LANES`` is the sizing parameter, 6 to 8 accepted, with the throughput in
-proportion. The plan estimated 50,000 instances at 8 lanes. Flat synthesis of
-the first full RTL gave 142,475 cells at 8 lanes; after the area work it gives
-77,336 at 6 lanes, and 6 is the value nearest the estimate, so ``LANES`` is 6.
-The workload then measures 4.745 taps per cycle (0.79 per lane), above the
-4.55 that four lines need in real time. The sizing run is recorded in
-``runs/``.
+Sizing and throughput
+~~~~~~~~~~~~~~~~~~~~~
+
+``LANES`` is the sizing parameter, and 6 to 8 are accepted. The plan estimated
+50,000 instances at 8 lanes. Flat synthesis of the first full RTL gave 142,475
+cells at 8 lanes. After the area work 6 lanes came nearest the estimate, so
+``LANES`` is 6, and the release netlist has 88,006 cells after synthesis
+(release run). The run record "Sizing: cells per unit and the choice of
+LANES" gives the cells of each unit.
+
+The throughput target is 0.65 taps per lane-cycle (5.2 taps per cycle at 8
+lanes) on the workload below, and it is set for that workload alone. Four
+lines of 64 channels with one point per sample need 256 taps per sample, which
+is 4.55 taps per cycle at 20 MS/s and 1.125 GHz.
+
+The workload is one emission on a phased array of 64 elements at 0.22 mm,
+centred on x = 0, with every channel in the aperture. The transmit is focused
+at 40 mm on a beam steered 20 degrees. Four lines, on threads 0 to 3, are
+steered 19.5 to 20.5 degrees, 1/3 degree apart. Each starts at range 150
+units and runs 128 points 0.5 units apart, with zones 1 and 2 starting at
+points 40 and 88. The pulse comes with channel 0's beat of the emission's
+first round. The front end then offers a beat in every cycle until the rounds
+that the lines read, and two more, have been sent, and ``m_bf_tready`` is held
+high. The figure counts 64 taps for every output beat after the 20th and
+divides them by the cycles from the 20th beat to the last. At ``LANES`` = 6
+the workload measures 4.745 taps per cycle (0.79 per lane-cycle).

@@ -254,7 +254,7 @@ It repeated run 16 exactly, stage reports included, so each figure is run
 |---|---|---|---|
 | core clock | 1.125 GHz at SS with OCV | sign-off: setup +4.5 ps at SS in `func` (5% derates, 27 ps uncertainty); WNS +0.3 ps after placement (ideal clocks), -4.2 ps after the clock tree, -19.6 ps at global route, -14.8 ps on extracted parasitics after routing, +4.5 ps after the ECO | release run, bb29592 (as run 16; ECO of e4380c3) |
 | AXI4-Lite clock | 562.5 MHz, synchronous | timed together with `clk`; the clocks check passes (port registers of both clocks within the bar) | release run, bb29592 (as run 16) |
-| throughput | 0.65 taps per lane-cycle (5.2 at 8 lanes) | 4.745 taps per cycle at 6 lanes, 0.79 per lane | bench `+test=workload`; sign-off goals, release run, bb29592 (as run 16) |
+| throughput | 0.65 taps per lane-cycle (5.2 at 8 lanes) on the workload defined in the specification (section Sizing and throughput) | 4.745 taps per cycle at 6 lanes, 0.79 per lane, on that workload | bench `+test=workload`; sign-off goals, release run, bb29592 (as run 16) |
 | size | about 50,000 instances | 88,006 cells after synthesis (arrays mapped word by word); 99,563 cells placed and 15,225 um2 of cells at sign-off, 52.4% with the macros | release run, bb29592 (as run 16) |
 | outline | 1.6:1, long side east-west, 48% | frozen core 257.796 x 160.92 um, 1.602:1, 48.1% at the floorplan; 51.9% after routing (own utilization report) | release run, bb29592 (as run 16) (outline of commit 2a57476) |
 | pins | echo west, output east, AXI4-Lite and pulse south | 251 pins on their planned edges and layers (view test on the abstract LEF) | release run, bb29592 (as run 16) |
