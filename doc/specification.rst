@@ -451,33 +451,36 @@ to read-only registers answer SLVERR. Writes to the transmit and line
 descriptors answer SLVERR while ``STATUS.DESC_FREE`` is clear (section
 Emission queue).
 
-=========  ==============  ====  ===============================================
-address    register        type  fields
-=========  ==============  ====  ===============================================
-0x000      ID              RO    [31:16] 0x4246, [15:8] threads (8), [7:0] ``LANES``
-0x004      CTRL            RW    [7:0] THREAD_EN, [8] APOD_SET, [11:9] OUT_SHIFT (6)
-0x008      STATUS          RO    [1:0] SETS_HELD, [9:2] RUNNING, [10] QUEUE_FULL,
-                                 [11] ALIGNED, [12] DESC_FREE
-0x00C      ERRORS          W1C   [0] EMIT, [1] SPAN, [2] ORDER
-0x010      EMIT_COUNT      RO    emissions queued since reset, 32 bits
-0x014      SAMPLE_COUNT    RO    output beats since reset, 32 bits
-0x020      GEOM_X0         RW    [19:0] ``elem_x0``
-0x024      GEOM_PITCH      RW    [11:0] ``pitch``
-0x030      TX_VX           RW    [15:0] ``vx``
-0x034      TX_VZ           RW    [15:0] ``vz``
-0x038      TX_TV           RW    [19:0] ``t_v``
-0x040      ZONE1..ZONE15   RW    [12:0] first point of zone 1 to 15, at 0x040 + 4 (z - 1),
-                                 reset 0x1FFF
-0x100      LINE_X0 (t)     RW    [15:0] ``px`` of point 0, Q11.4 signed
-0x104      LINE_Z0 (t)     RW    [15:0] ``pz`` of point 0, Q12.4
-0x108      LINE_STEP (t)   RW    [13:0] ``step_x``, [29:16] ``step_z``, Q1.12 signed
-0x10C      LINE_POINTS (t) RW    [12:0] points (0 runs no point), [23:16] line number
-0x110      LINE_APER (t)   RW    [5:0] first channel, [13:8] last channel
-0x800      WEIGHTS         WO    two sets of 16 zones by 64 bytes
-=========  ==============  ====  ===============================================
+=========  ===============  ====  ===============================================
+address    register         type  fields
+=========  ===============  ====  ===============================================
+0x000      ID               RO    [31:16] 0x4246, [15:8] threads (8), [7:0] ``LANES``
+0x004      CTRL             RW    [7:0] THREAD_EN, [8] APOD_SET, [11:9] OUT_SHIFT (6)
+0x008      STATUS           RO    [1:0] SETS_HELD, [9:2] RUNNING, [10] QUEUE_FULL,
+                                  [11] ALIGNED, [12] DESC_FREE
+0x00C      ERRORS           W1C   [0] EMIT, [1] SPAN, [2] ORDER
+0x010      EMIT_COUNT       RO    emissions queued since reset, 32 bits
+0x014      SAMPLE_COUNT     RO    output beats since reset, 32 bits
+0x020      GEOM_X0          RW    [19:0] ``elem_x0``
+0x024      GEOM_PITCH       RW    [11:0] ``pitch``
+0x030      TX_VX            RW    [15:0] ``vx``
+0x034      TX_VZ            RW    [15:0] ``vz``
+0x038      TX_TV            RW    [19:0] ``t_v``
+0x040      ZONE1..ZONE15    RW    [12:0] first point of zone 1 to 15, at 0x040 + 4 (z - 1),
+                                  reset 0x1FFF
+0x100      LINE_X0 (t)      RW    [15:0] ``px`` of point 0, Q11.4 signed
+0x104      LINE_Z0 (t)      RW    [15:0] ``pz`` of point 0, Q12.4
+0x108      LINE_STEP (t)    RW    [13:0] ``step_x``, [29:16] ``step_z``, Q1.12 signed
+0x10C      LINE_POINTS (t)  RW    [12:0] points (0 runs no point), [23:16] line number
+0x110      LINE_APER (t)    RW    [5:0] first channel, [13:8] last channel
+0x800      WEIGHTS          WO    two sets of 16 zones by 64 bytes
+=========  ===============  ====  ===============================================
 
 The line descriptor of thread ``t`` is at 0x100 + 0x20 t. Every field resets
-to 0 unless shown otherwise; ``LINE_APER`` resets to channels 0 to 63.
+to 0 unless shown otherwise; ``LINE_APER`` resets to channels 0 to 63. Bits
+outside the fields read 0, and writes to them are ignored. A first channel
+above the last channel selects no channel, and the line runs to its end with
+samples of 0. The reference model does not accept such a line.
 
 Weight byte ``c`` of zone ``z`` of set ``s`` is at 0x800 + 0x400 s + 0x40 z +
 c. Memory word ``{s, z, c[5:3]}`` holds channels ``8 c[5:3]`` to
@@ -489,12 +492,12 @@ answer SLVERR.
 Clocks
 ------
 
-=========  ==========  ============  =============================================
-clock      port        period        use
-=========  ==========  ============  =============================================
-clk        ``clk``     888.888 ps    everything but the AXI4-Lite slave
-cfg_clk    ``cfg_clk`` 1777.776 ps   AXI4-Lite slave and the register file
-=========  ==========  ============  =============================================
+=========  ===========  ============  =============================================
+clock      port         period        use
+=========  ===========  ============  =============================================
+clk        ``clk``      888.888 ps    everything but the AXI4-Lite slave
+cfg_clk    ``cfg_clk``  1777.776 ps   AXI4-Lite slave and the register file
+=========  ===========  ============  =============================================
 
 ``cfg_clk`` is ``clk`` divided by two outside the block, with its rising edges
 on alternate rising edges of ``clk`` at the pins. The two are timed together
@@ -515,11 +518,16 @@ the pin and leaves reset one cycle after it.
 and the output queue, makes ingress unaligned and clears the counters and
 errors that live in the core. The register file, the weights and the ring
 contents are kept. While it is asserted ``s_echo_tready`` and ``m_bf_tvalid``
-are low and the AXI4-Lite write channels are not ready, since a weight write
-needs the core. Register reads go on.
+are low and register reads go on. The AXI4-Lite write channels are not ready,
+since a weight write needs the core, but they still take a write address or
+data at the first ``cfg_clk`` edge after the ``clk`` edge that samples
+``rst_n`` low. A write taken up to that edge completes. A register write takes
+effect and is answered at once, and a weight or ``ERRORS`` write is made and
+answered once the core leaves reset.
 
 ``cfg_rst_n`` alone returns every register to its reset value and ends any
-AXI4-Lite transfer without a response. While it is asserted every AXI4-Lite
+AXI4-Lite transfer without a response. A weight write that the reset ends
+may or may not reach the SRAM, but never in part. While it is asserted every AXI4-Lite
 ready and valid output is low. Running lines finish with the descriptors that
 they copied, but read the geometry, the zones and ``OUT_SHIFT`` at their reset
 values from then on, so their remaining samples are not defined. No new line
@@ -566,8 +574,10 @@ constraints add what the requirements leave to the block:
 item                        value and reason
 ==========================  =================================================
 ``rst_n``, ``cfg_rst_n``    half the period of their clock (444 ps and 889 ps).
-                            Each feeds one register at the top of its domain,
-                            so only the path from the south pins is inside.
+                            ``rst_n`` feeds the core's reset register and the
+                            root-gate enable register, and ``cfg_rst_n`` the
+                            register file's reset register, so only the path
+                            from the south pins to them is inside.
 scan ports                  40% of the period, in both modes (2 ns in shift).
                             About 2.9 ns is then left inside to reach the
                             chain ends across the core.
@@ -581,10 +591,13 @@ loads                       10 fF on every port: a ``BUFx4`` input and 50 um of
 Floorplan
 ---------
 
-The outline is a rectangle of aspect 1.6:1, long side east-west, sized for
-48% utilization of the core by the standard cells after the scan swap and
-the nine SRAMs. At ``LANES`` = 6 that is 12,444 um2 of cells and 6,320 um2 of
-SRAM, so the core is 250.1 by 156.3 um inside a 2.16 um margin.
+The core is frozen at 257.796 by 160.92 um (596 rows of 4,774 sites) inside a
+2.16 um margin, so the die is 262.116 by 165.24 um. It was sized for 48%
+utilization at aspect 1.6:1, long side east-west, from run 6's netlist of the
+frozen RTL (87,781 cells after synthesis, about 13,590 um2 of cells after the
+scan swap) and the nine SRAMs (6,320 um2). The release netlist fills 48.1% of
+the core at the floorplan (release run), and the floorplan stage stops on a
+netlist that fills more than 52%.
 
 The eight echo banks form a ring at the centre, in four columns of two. An
 SRAM has its 139 signal pins on one edge (M4), so the two columns of a pair
@@ -677,10 +690,29 @@ unit                 function
 ``bf_clock_gate``    wrapper of ``ICGx1_ASAP7_75t_R``
 ===================  ==============================================================
 
-``LANES`` is the sizing parameter, 6 to 8 accepted, with the throughput in
-proportion. The plan estimated 50,000 instances at 8 lanes. Flat synthesis of
-the first full RTL gave 142,475 cells at 8 lanes; after the area work it gives
-77,336 at 6 lanes, and 6 is the value nearest the estimate, so ``LANES`` is 6.
-The workload then measures 4.745 taps per cycle (0.79 per lane), above the
-4.55 that four lines need in real time. The sizing run is recorded in
-``runs/``.
+Sizing and throughput
+~~~~~~~~~~~~~~~~~~~~~
+
+``LANES`` is the sizing parameter, and 6 to 8 are accepted. The plan estimated
+50,000 instances at 8 lanes. Flat synthesis of the first full RTL gave 142,475
+cells at 8 lanes. After the area work 6 lanes came nearest the estimate, so
+``LANES`` is 6, and the release netlist has 88,006 cells after synthesis
+(release run). The run record "Sizing: cells per unit and the choice of
+LANES" gives the cells of each unit.
+
+The throughput target is 0.65 taps per lane-cycle (5.2 taps per cycle at 8
+lanes) on the workload below, and it is set for that workload alone. Four
+lines of 64 channels with one point per sample need 256 taps per sample, which
+is 4.55 taps per cycle at 20 MS/s and 1.125 GHz.
+
+The workload is one emission on a phased array of 64 elements at 0.22 mm,
+centred on x = 0, with every channel in the aperture. The transmit is focused
+at 40 mm on a beam steered 20 degrees. Four lines, on threads 0 to 3, are
+steered 19.5 to 20.5 degrees, 1/3 degree apart. Each starts at range 150
+units and runs 128 points 0.5 units apart, with zones 1 and 2 starting at
+points 40 and 88. The pulse comes with channel 0's beat of the emission's
+first round. The front end then offers a beat in every cycle until the rounds
+that the lines read, and two more, have been sent, and ``m_bf_tready`` is held
+high. The figure counts 64 taps for every output beat after the 20th and
+divides them by the cycles from the 20th beat to the last. At ``LANES`` = 6
+the workload measures 4.745 taps per cycle (0.79 per lane-cycle).
