@@ -43,7 +43,10 @@
       "+test=straddle",
       "+test=wake",
       "+test=registers",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=ring_upward",
+      "+test=ring_lateral",
+      "+test=ring_focal"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,6 +2,7 @@
 import argparse
 import math
 import os
+import random
 import sys
 
 import grumium_bf_model as model
@@ -40,6 +41,7 @@ class Array:
 PHASED = Array(0.22)
 LINEAR = Array(0.3)
 FINE = Array(0.15)
+CENTRED = Array(UNIT_MM)
 
 
 class Program:
@@ -107,6 +109,11 @@ def hann(center, half_width, peak=255, floor=4):
         value = 0.5 + 0.5 * math.cos(math.pi * min(distance, 1.0))
         weights.append(max(floor, min(255, round(peak * value))))
     return weights
+
+
+def random_weights(seed):
+    generator = random.Random(seed)
+    return [generator.randint(1, 255) for _ in range(64)]
 
 
 def ripple(weights, seed):
@@ -403,6 +410,51 @@ def registers():
     ]
 
 
+# lines whose delays fall, so that later points read words below the next point's floor. each line
+# fits the ring as a whole (see check_ring_fit).
+
+def ring_upward():
+    program = Program()
+    program.array(CENTRED)
+    program.diverging(0.0, 20.0)
+    program.weights(0, 0, random_weights(50))
+    program.line(0, 70, 0.0, 100.0, 0.0, -0.5, 40, 28, 35)
+    program.control(0x01)
+    return [Phase(program.accesses, 0)], 0, [
+        "diverging wave from 20 units behind a 1-unit array, one line from z = 100 going up",
+        "toward the array by half a unit a point, channels 28 to 35. The floor words fall from",
+        "50 to 40 along the line.",
+    ]
+
+
+def ring_lateral():
+    program = Program()
+    program.array(CENTRED)
+    program.diverging(0.0, 20.0)
+    program.weights(0, 0, random_weights(51))
+    program.line(0, 71, -60.0, 50.0, 1.5, 0.0, 40, 27, 36)
+    program.control(0x01)
+    return [Phase(program.accesses, 0)], 0, [
+        "diverging wave from 20 units behind a 1-unit array, one line at z = 50 moving from",
+        "x = -60 toward the source by 1.5 units a point, channels 27 to 36. The floor words",
+        "fall from 36 to 25 along the line.",
+    ]
+
+
+def ring_focal():
+    program = Program()
+    program.array(CENTRED)
+    program.focused(0.0, 150.0)
+    program.weights(0, 0, random_weights(52))
+    program.line(0, 72, 30.0, 165.0, 0.0, -0.75, 48, 28, 35)
+    program.control(0x01)
+    return [Phase(program.accesses, 0)], 0, [
+        "focus at (0, 150) and one line 30 units beside it going up from z = 165 by 0.75",
+        "units a point, channels 28 to 35. The transmit term drops by 60 samples where the",
+        "line passes the focal depth, and the floor words fall from 87 to 61.",
+    ]
+
+
 CASES = {
     "workload": workload,
     "geometry": geometry,
@@ -414,7 +466,12 @@ CASES = {
     "saturation": saturation,
     "wake": wake,
     "registers": registers,
+    "ring_upward": ring_upward,
+    "ring_lateral": ring_lateral,
+    "ring_focal": ring_focal,
 }
+
+RING_CASES = ("ring_upward", "ring_lateral", "ring_focal")
 
 
 # base rounds
@@ -495,6 +552,19 @@ def check_case(name, case, result):
 
     if name == "saturation":
         check_saturation(result)
+    if name in RING_CASES:
+        check_ring_fit(name, result)
+
+
+def check_ring_fit(name, result):
+    # every word that the line reads stays in the ring from its first point to its last, so that
+    # exact samples can be asked for
+    for emission in result.emissions:
+        for line in emission.lines:
+            lowest = min(point.floor_word for point in line.points)
+            highest = max(point.need_word for point in line.points)
+            if highest - lowest > model.SPAN_WORDS:
+                raise model.ModelError(f"{name}: line {line.descriptor.number} reads words {lowest} to {highest}")
 
 
 def check_saturation(result):

@@ -1634,6 +1634,30 @@ module grumium_bf_tb;
     check_end(0, 32'hFFFFFFFF, 1'b1);
   endtask
 
+  // a line whose delays fall, with the stream running a ring's length past the last word that the
+  // line reads. with the output held, m_bf_tready stays low from before the pulse until ingress has
+  // been held at the floor for 50 cycles.
+  task automatic test_falling_line(input bit hold_output);
+    int waited;
+    begin_case();
+    stream_stop_round = stream_rounds + 32;
+    sink_hold = hold_output;
+    run_case();
+    if (hold_output) begin
+      waited = 0;
+      while (echo_blocked < 50 && !failed) begin
+        clock_drive();
+        waited++;
+        if (waited > 20000) fail("the echo stream was never held at the floor behind the standing output");
+      end
+      $display("output released with the echo stream held at round %0d channel %0d, %0d beats out",
+               stream_round, stream_channel, beats_received);
+      sink_hold = 1'b0;
+    end
+    wait_finished(test_name, 50000);
+    check_end(0, 32'hFFFFFFFF, 1'b1);
+  endtask
+
   // watchdog
   initial begin
     int limit;
@@ -1686,6 +1710,8 @@ module grumium_bf_tb;
       "wake": test_wake();
       "registers": test_registers();
       "saturation": test_plain();
+      "ring_upward", "ring_lateral": test_falling_line(1'b1);
+      "ring_focal": test_falling_line(1'b0);
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (!failed) begin
