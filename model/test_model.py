@@ -316,6 +316,18 @@ def test_descriptors_held_while_an_emission_waits():
         model.run([model.Phase(later.accesses, None, queued=True)], 0)
 
 
+def test_ring_case_must_fit_the_ring():
+    program = gen_cases.Program()
+    program.array(gen_cases.CENTRED)
+    program.focused(0.0, 150.0)
+    program.weights(0, 0, gen_cases.random_weights(52))
+    program.line(0, 72, 30.0, 165.0, 0.0, -0.75, 64, 28, 35)
+    program.control(1)
+    result = model.run([model.Phase(program.accesses, 0)], 0)
+    with pytest.raises(model.ModelError, match="reads words"):
+        gen_cases.check_ring_fit("ring_focal", result)
+
+
 # case files
 
 @pytest.mark.parametrize("name", sorted(gen_cases.CASES))
