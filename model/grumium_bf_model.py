@@ -332,7 +332,7 @@ class RegisterFile:
         )
 
     def live_state(self):
-        return self.geometry, self.zones, self.out_shift
+        return self.geometry, self.zones
 
 
 # emissions and lines
@@ -509,10 +509,10 @@ def run(phases, pattern, lanes=6):
                 phase_responses.append(Response(not accepted, 0))
         responses.append(phase_responses)
 
-        # geometry, zones and OUT_SHIFT are not copied at line start
+        # geometry and zones are not copied at line start, while OUT_SHIFT is taken with the pulse
         if previous is not None and registers.live_state() != live_before:
-            if registers.live_state()[1:] != live_before[1:]:
-                raise ModelError(f"phase {phase_index} changes zones or OUT_SHIFT under running lines")
+            if registers.live_state()[1] != live_before[1]:
+                raise ModelError(f"phase {phase_index} changes zones under running lines")
             if not previous.zero_weighted(registers):
                 raise ModelError(f"phase {phase_index} changes the geometry under weighted lines")
 

@@ -291,6 +291,34 @@ def test_live_register_change_is_refused():
         model.run([model.Phase(program.accesses, 0), model.Phase(second.accesses, 60)], 0)
 
 
+def test_out_shift_taken_with_the_pulse():
+    program = gen_cases.Program()
+    program.array(gen_cases.PHASED)
+    program.weights(0, 0, [200] * 64)
+    program.line(0, 1, 0.0, 40.0, 0.0, 1.0, 4)
+    program.control(1, out_shift=6)
+    shift = gen_cases.Program()
+    shift.control(1, out_shift=2)
+    alone = model.run([model.Phase(program.accesses, 0)], 0).emissions[0]
+
+    # a write under running lines is accepted and counts from the next pulse on
+    result = model.run([model.Phase(program.accesses, 0), model.Phase(shift.accesses, None),
+                        model.Phase([], 60)], 0)
+    assert not any(response.error for response in result.responses[1])
+    first, second = result.emissions
+    assert (first.out_shift, second.out_shift) == (6, 2)
+    assert first.lines[0].samples == alone.lines[0].samples
+    points = second.lines[0].points
+    assert [point.sample for point in points] == [model.sat24(model.round_half_even(point.sum, 2)) for point in points]
+    assert any(model.round_half_even(point.sum, 2) != model.round_half_even(point.sum, 6) << 4 for point in points)
+
+    # zones are still read live
+    zones = gen_cases.Program()
+    zones.zones([2])
+    with pytest.raises(model.ModelError, match="zones"):
+        model.run([model.Phase(program.accesses, 0), model.Phase(zones.accesses, None)], 0)
+
+
 def test_descriptors_held_while_an_emission_waits():
     registers = RegisterFile()
     for address in (model.TX_VX, model.TX_TV, model.line_register(7, model.LINE_X0),
