@@ -251,9 +251,11 @@ Emission queue
 ~~~~~~~~~~~~~~
 
 Each emission start is queued with its base, the weight set from
-``CTRL.APOD_SET`` and the thread enables from ``CTRL.THREAD_EN``. The queue has
-two entries: the current emission and one pending. A pulse that finds both
-full is dropped and sets ``ERRORS.EMIT``.
+``CTRL.APOD_SET``, the thread enables from ``CTRL.THREAD_EN`` and the output
+shift from ``CTRL.OUT_SHIFT``. Every point of the emission is rounded with that
+shift, so ``CTRL`` can be written for the next emission while the lines run.
+The queue has two entries: the current emission and one pending. A pulse that
+finds both full is dropped and sets ``ERRORS.EMIT``.
 
 Every enabled thread of the current emission starts its line at once if it is
 idle. Starting the lines copies each thread's line descriptor into the thread
@@ -263,7 +265,7 @@ so software can write the next emission's descriptors once
 emission has been summed, the pending entry becomes current. A thread whose
 line has ended waits for that, so no line of the pending emission starts early
 on it. The tail of one emission and the start of the next therefore never mix
-bases or weights.
+bases, weights or shifts.
 
 ``STATUS.DESC_FREE`` is clear while a queued emission with enabled threads has
 not started its lines, and for one cycle after they start, since the bit comes
@@ -479,9 +481,9 @@ needs the core. Register reads go on.
 ``cfg_rst_n`` alone returns every register to its reset value and ends any
 AXI4-Lite transfer without a response. While it is asserted every AXI4-Lite
 ready and valid output is low. Running lines finish with the descriptors that
-they copied, but read the geometry, the zones and ``OUT_SHIFT`` at their reset
-values from then on, so their remaining samples are not defined. No new line
-starts, because ``THREAD_EN`` is clear.
+they copied and the ``OUT_SHIFT`` of their emission, but read the geometry and
+the zones at their reset values from then on, so their remaining samples are
+not defined. No new line starts, because ``THREAD_EN`` is clear.
 
 Clock gating
 ------------

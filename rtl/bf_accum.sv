@@ -114,6 +114,7 @@ module bf_accum #(
   logic signed [29:0] point_sum;
   logic               point_last;
   logic [7:0]         point_line;
+  logic [2:0]         point_shift;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -125,11 +126,14 @@ module bf_accum #(
     end
   end
 
+  // the shift is taken with the point's sum, while its emission is still current (the next one
+  // waits for this point's retire), and stays with the point through the rounding.
   always_ff @(posedge clk) begin
     if (sum_valid && sum_end) begin
       point_sum <= value;
       point_last <= sum_last;
       point_line <= sum_line;
+      point_shift <= out_shift;
       retire_thread <= sum_thread;
     end
   end
@@ -140,9 +144,9 @@ module bf_accum #(
   logic [7:0]         half;
   logic               round_up;
 
-  assign kept = point_sum >>> out_shift;
-  assign remainder = 7'(point_sum) & 7'((8'd1 << out_shift) - 8'd1);
-  assign half = out_shift == 3'd0 ? 8'hFF : 8'd1 << (out_shift - 3'd1);
+  assign kept = point_sum >>> point_shift;
+  assign remainder = 7'(point_sum) & 7'((8'd1 << point_shift) - 8'd1);
+  assign half = point_shift == 3'd0 ? 8'hFF : 8'd1 << (point_shift - 3'd1);
   assign round_up = 8'(remainder) > half || (8'(remainder) == half && kept[0]);
 
   logic               round_valid;

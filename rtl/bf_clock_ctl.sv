@@ -10,6 +10,7 @@ module bf_clock_ctl #(
   input  logic             emit_start,
   input  logic [7:0]       thread_enable,
   input  logic             apod_set,
+  input  logic [2:0]       out_shift,
   input  logic             write_pending,
   input  logic [UNITS-1:0] unit_busy,
 
@@ -17,7 +18,8 @@ module bf_clock_ctl #(
   output logic             gate_enable,
   output logic             emit,
   output logic [7:0]       emit_enable,
-  output logic             emit_set
+  output logic             emit_set,
+  output logic [2:0]       emit_shift
 );
 
   // emission starts wait here while the core clocks are stopped
@@ -40,6 +42,7 @@ module bf_clock_ctl #(
     if (emit_start) begin
       emit_enable <= thread_enable;
       emit_set <= apod_set;
+      emit_shift <= out_shift;
     end
   end
 

@@ -12,6 +12,7 @@ module bf_ingress #(
   input  logic        emit,
   input  logic [7:0]  emit_enable,
   input  logic        emit_set,
+  input  logic [2:0]  emit_shift,
 
   input  logic        floor_ok,
   output logic [15:0] round,
@@ -24,6 +25,7 @@ module bf_ingress #(
   output logic [15:0] emit_base,
   output logic [7:0]  emit_threads,
   output logic        emit_weight_set,
+  output logic [2:0]  emit_out_shift,
 
   output logic        wr_valid,
   output logic [2:0]  wr_bank,
@@ -121,6 +123,7 @@ module bf_ingress #(
       emit_base <= count != 7'd0 ? round + 16'd1 : round;
       emit_threads <= emit_enable;
       emit_weight_set <= emit_set;
+      emit_out_shift <= emit_shift;
     end
   end
 

@@ -26,6 +26,7 @@ module bf_thread_ctl #(
   input  logic [15:0]              emit_base,
   input  logic [7:0]               emit_threads,
   input  logic                     emit_weight_set,
+  input  logic [2:0]               emit_out_shift,
   input  logic [15:0]              round,
   input  logic                     advance,
   input  logic [15:0]              written,
@@ -59,6 +60,7 @@ module bf_thread_ctl #(
 
   output logic                     candidate_valid,
   output logic                     candidate_set,
+  output logic [2:0]               out_shift,
   output logic [3:0]               candidate_zone,
   output logic [3:0]               candidate_group,
   output logic                     lookahead_valid,
@@ -124,10 +126,12 @@ module bf_thread_ctl #(
   logic        current_started;
   logic [15:0] current_base;
   logic        current_set;
+  logic [2:0]  current_shift;
   logic [7:0]  current_enable;
   logic        pending_valid;
   logic [15:0] pending_base;
   logic        pending_set;
+  logic [2:0]  pending_shift;
   logic [7:0]  pending_enable;
   logic        finish;
   logic        start;
@@ -152,6 +156,7 @@ module bf_thread_ctl #(
         current_started <= 1'b0;
         current_base <= pending_base;
         current_set <= pending_set;
+        current_shift <= pending_shift;
         current_enable <= pending_enable;
         pending_valid <= 1'b0;
       end else if (start) begin
@@ -162,11 +167,13 @@ module bf_thread_ctl #(
         current_started <= 1'b0;
         current_base <= emit_base;
         current_set <= emit_weight_set;
+        current_shift <= emit_out_shift;
         current_enable <= emit_threads;
       end else if (queue_push) begin
         pending_valid <= 1'b1;
         pending_base <= emit_base;
         pending_set <= emit_weight_set;
+        pending_shift <= emit_out_shift;
         pending_enable <= emit_threads;
       end
     end
@@ -181,6 +188,7 @@ module bf_thread_ctl #(
   assign sets_held[0] = (current_valid & ~current_set) | (pending_valid & ~pending_set) | (emit_valid & ~emit_weight_set) | (emit_arriving & ~emit_arriving_set);
   assign sets_held[1] = (current_valid & current_set) | (pending_valid & pending_set) | (emit_valid & emit_weight_set) | (emit_arriving & emit_arriving_set);
   assign queue_full = current_valid & pending_valid;
+  assign out_shift = current_shift;
 
   // descriptors free, from a flop
   // The bit reaches the cfg_clk register file in the same clk cycle, so it is

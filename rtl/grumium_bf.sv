@@ -156,6 +156,7 @@ module grumium_bf #(
   logic             emit;
   logic [7:0]       emit_enable;
   logic             emit_set;
+  logic [2:0]       emit_shift;
   logic             write_pending;
 
   assign write_pending = weight_request != weight_ack | errors_request != errors_ack;
@@ -171,13 +172,15 @@ module grumium_bf #(
     .emit_start    (emit_start),
     .thread_enable (thread_enable),
     .apod_set      (apod_set),
+    .out_shift     (out_shift),
     .write_pending (write_pending),
     .unit_busy     (unit_busy),
     .gate_open     (gate_open),
     .gate_enable   (gate_enable),
     .emit          (emit),
     .emit_enable   (emit_enable),
-    .emit_set      (emit_set)
+    .emit_set      (emit_set),
+    .emit_shift    (emit_shift)
   );
 
   logic ingress_clk;
@@ -248,6 +251,7 @@ module grumium_bf #(
   logic [15:0] emit_base;
   logic [7:0]  emit_threads;
   logic        emit_weight_set;
+  logic [2:0]  emit_out_shift;
   logic        wr_valid;
   logic [2:0]  wr_bank;
   logic [7:0]  wr_addr;
@@ -266,6 +270,7 @@ module grumium_bf #(
     .emit            (emit),
     .emit_enable     (emit_enable),
     .emit_set        (emit_set),
+    .emit_shift      (emit_shift),
     .floor_ok        (floor_ok),
     .round           (round),
     .advance         (advance),
@@ -277,6 +282,7 @@ module grumium_bf #(
     .emit_base       (emit_base),
     .emit_threads    (emit_threads),
     .emit_weight_set (emit_weight_set),
+    .emit_out_shift  (emit_out_shift),
     .wr_valid        (wr_valid),
     .wr_bank         (wr_bank),
     .wr_addr         (wr_addr),
@@ -310,6 +316,7 @@ module grumium_bf #(
   logic [3:0]         result_zone;
   logic               candidate_valid;
   logic               candidate_set;
+  logic [2:0]         emission_shift;
   logic [3:0]         candidate_zone;
   logic [3:0]         candidate_group;
   logic               lookahead_valid;
@@ -365,6 +372,7 @@ module grumium_bf #(
     .emit_base              (emit_base),
     .emit_threads           (emit_threads),
     .emit_weight_set        (emit_weight_set),
+    .emit_out_shift         (emit_out_shift),
     .round                  (round),
     .advance                (advance),
     .written                (written),
@@ -395,6 +403,7 @@ module grumium_bf #(
     .result_zone            (result_zone),
     .candidate_valid        (candidate_valid),
     .candidate_set          (candidate_set),
+    .out_shift              (emission_shift),
     .candidate_zone         (candidate_zone),
     .candidate_group        (candidate_group),
     .lookahead_valid        (lookahead_valid),
@@ -728,7 +737,7 @@ module grumium_bf #(
     .sum_valid     (sum_valid),
     .sum_data      (sum_data),
     .sum_tag       (sum_tag),
-    .out_shift     (out_shift),
+    .out_shift     (emission_shift),
     .retire_valid  (retire_valid),
     .retire_thread (retire_thread),
     .out_valid     (out_valid),
