@@ -40,6 +40,7 @@ class Array:
 PHASED = Array(0.22)
 LINEAR = Array(0.3)
 FINE = Array(0.15)
+UNIT = Array(UNIT_MM)
 
 
 class Program:
@@ -364,6 +365,27 @@ def wake():
     ]
 
 
+def out_shift():
+    program = Program()
+    program.array(UNIT)
+    program.zones([32 * zone for zone in range(1, 16)])
+    for zone in range(10):
+        program.weights(0, zone, ripple(hann(31.5, 16 + 3 * zone, floor=12), 50 + zone))
+    program.diverging(0.0, 100.0)
+    program.steered_line(0, 40, -6.0, 30.0, 0.5, 300)
+    program.steered_line(1, 41, -4.0, 30.0, 0.5, 300)
+    program.control(0x03, out_shift=6)
+
+    shift = Program()
+    shift.control(0x03, out_shift=2)
+    return [Phase(program.accesses, 0), Phase(shift.accesses, None)], 0, [
+        "a diverging wave from 100 units behind a centred array of 1-unit pitch, zones every 32",
+        "points, and lines 40 and 41 steered -6 and -4 degrees from range 30, 300 points each.",
+        "Phase 1 writes CTRL with OUT_SHIFT 2 while the lines run, which must not change",
+        "their samples, since the emission keeps the OUT_SHIFT 6 of its pulse.",
+    ]
+
+
 def registers():
     program = Program()
     read_write = sorted(model.READ_WRITE_REGISTERS)
@@ -414,6 +436,7 @@ CASES = {
     "saturation": saturation,
     "wake": wake,
     "registers": registers,
+    "out_shift": out_shift,
 }
 
 

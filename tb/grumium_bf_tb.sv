@@ -1634,6 +1634,32 @@ module grumium_bf_tb;
     check_end(0, 32'hFFFFFFFF, 1'b1);
   endtask
 
+  // CTRL for the next emission, written while the lines run, must leave their OUT_SHIFT alone
+  task automatic test_out_shift();
+    int watched;
+    int waited;
+    begin_case();
+    run_phase(0);
+    watched = line_entry_number[0];
+    waited = 0;
+    while (line_position[watched] < 20 && !failed) begin
+      clock_drive();
+      waited++;
+      if (waited > 100000) begin
+        report_state();
+        fail($sformatf("line %0d gave only %0d beats", watched, line_position[watched]));
+      end
+    end
+    poll_descriptors_free();
+    run_accesses(1);
+    $display("CTRL %08h written after %0d beats of line %0d, %0d beats of the emission left",
+             shadow_ctrl, line_position[watched], watched, expected_remaining);
+    if (expected_remaining == 0) fail("the emission ended before the CTRL write");
+    wait_finished("out_shift", 150000);
+    check_register(CTRL, shadow_ctrl);
+    check_end(0, 32'hFFFFFFFF, 1'b1);
+  endtask
+
   // watchdog
   initial begin
     int limit;
@@ -1685,7 +1711,12 @@ module grumium_bf_tb;
       end
       "wake": test_wake();
       "registers": test_registers();
-      "saturation": test_plain();
+      "saturation": begin
+        test_plain();
+        case_name = "out_shift";
+        test_out_shift();
+      end
+      "out_shift": test_out_shift();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (!failed) begin
