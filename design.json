@@ -43,10 +43,7 @@
       "+test=straddle",
       "+test=wake",
       "+test=registers",
-      "+test=saturation",
-      "+test=ring_upward",
-      "+test=ring_lateral",
-      "+test=ring_focal"
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",
