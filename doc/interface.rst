@@ -151,7 +151,7 @@ AXI4-Lite read and write of one register    Independent. A read accepted in the 
 ``rst_n`` while ``cfg_clk`` logic runs      See the specification, section Resets. The write channels stall,
                                             reads go on, the register file and weights are kept.
 ``cfg_rst_n`` while the core runs           See the specification, section Resets. Running lines end with their
-                                            copied descriptors and the reset geometry, zones and shift.
+                                            copied descriptors and shift and the reset geometry and zones.
 ==========================================  ===================================================================
 
 Software sequence

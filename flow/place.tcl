@@ -32,11 +32,23 @@ proc join_bands {block} {
 # echo read data drivers
 # Each bank's capture register (QN only) reaches the six lanes' crossbar
 # inputs, up to 50 um away, through an inverter, in places behind a buffer
-# that timing-driven placement added. The placer leaves that stage midway,
+# that timing-driven placement added, which may also split the fanout to the
+# lanes behind the inverter. The placer leaves that stage midway,
 # where an INVx1 gave 464 ps of slew at sign-off in run 11. The stages go
 # beside their register, and the last one, which drives the lanes, is sized
 # to x4.
 set db [ord::get_db]
+# Before stitching each scan input hangs on its own register's output, and
+# global placement may buffer that branch, so such a buffer is no load here.
+proc feeds_only {buffer inst} {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $buffer && [$iterm getInst] ne $inst} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set read_drivers 0
 foreach inst [$block getInsts] {
   if {![string match *u_echo_ram.rdata* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
@@ -48,9 +60,14 @@ foreach inst [$block getInsts] {
   while {1} {
     set loads {}
     foreach iterm [$net getITerms] {
-      if {[$iterm getInst] ne $inst && ![$iterm isOutputSignal]} {
-        lappend loads [$iterm getInst]
+      set load [$iterm getInst]
+      if {$load eq $inst || [$iterm isOutputSignal]} {
+        continue
       }
+      if {[regexp {^(INV|BUF)x} [[$load getMaster] getName]] && [feeds_only $load $inst]} {
+        continue
+      }
+      lappend loads $load
     }
     if {[llength $loads] != 1 || ![regexp {^(INV|BUF)x[0-9]+f?_} [[[lindex $loads 0] getMaster] getName]]} {
       break
@@ -59,7 +76,7 @@ foreach inst [$block getInsts] {
     lappend stages $driver
     set net [[$driver findITerm Y] getNet]
   }
-  if {[llength $stages] == 0 || [llength $loads] < 3} {
+  if {[llength $stages] == 0 || [llength $loads] < 2} {
     error "echo read data of [$inst getName] reaches the lanes through no single inverter or buffer"
   }
   regsub {^(INV|BUF)x[0-9]+f?} [[$driver getMaster] getName] {\1x4} strong
