@@ -35,8 +35,8 @@
       "+test=workload",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=pulses",
-      "+test=backpressure",
+      "+test=pulses,line_start",
+      "+test=backpressure,arbiter_stall",
       "+test=weights",
       "+test=geometry",
       "+test=steered_deep",

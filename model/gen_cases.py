@@ -40,6 +40,7 @@ class Array:
 PHASED = Array(0.22)
 LINEAR = Array(0.3)
 FINE = Array(0.15)
+UNIT = Array(UNIT_MM)
 
 
 class Program:
@@ -403,6 +404,57 @@ def registers():
     ]
 
 
+def arbiter_stall():
+    # three emissions of the same eight lines, renumbered, so that the testbench can hold the output in any of them
+    programs = []
+    for emission in range(3):
+        program = Program()
+        if emission == 0:
+            program.array(UNIT)
+            program.diverging(0.0, 30.0)
+            program.weights(0, 0, ripple(hann(31.5, 32, floor=12), 50))
+        for thread in range(8):
+            program.steered_line(thread, 8 * emission + thread, -7.0 + 2 * thread, 15.0, 0.5, 150)
+        program.control(0xFF)
+        programs.append(program)
+    phases = place_bases([Phase(program.accesses, 0) for program in programs], 0, [1] * 3)
+    return phases, 0, [
+        "eight lines steered -7 to +7 degrees in steps of 2 degrees from range 15 units, 150 points",
+        "each over the full aperture of a 1-unit array, with a diverging wave from 30 units behind.",
+        "Three emissions run back to back, and the testbench holds the output in each of them.",
+    ]
+
+
+def line_start():
+    # emission B's base is A's last word less 29, so ingress stands at B's base plus 29 when B's lines start,
+    # and B's first points read about 74 words past its base
+    zones = list(range(16, 16 * 15 + 1, 16))
+    first = Program()
+    first.array(UNIT)
+    first.zones(zones)
+    first.diverging(0.0, 20.0)
+    for zone in range(9):
+        first.weights(0, zone, ripple(hann(31.5, 16 + 2 * zone, floor=8), 60 + zone))
+    first.line(0, 80, 0.0, 10.0, 0.0, 1.0, 120, 16, 47)
+    first.control(0x01)
+
+    second = Program()
+    for thread in range(8):
+        second.steered_line(thread, 81 + thread, thread - 3.0, 150.0, 1.0, 24)
+    second.control(0xFF)
+
+    phases = [Phase(first.accesses, 0)]
+    emission = model.run(phases, 0).emissions[0]
+    phases.append(Phase(second.accesses, highest_word(emission) - model.SPAN_WORDS))
+    return phases, 0, [
+        "emission A runs one line of 120 points from range 10 units over channels 16 to 47 of a",
+        "1-unit array, with a diverging wave from 20 units behind and zones every 16 points.",
+        "Emission B is pulsed with its base 29 words below A's last word and starts eight lines",
+        "steered -3 to +4 degrees from range 150 units, whose first points read about 74 words past",
+        "B's base.",
+    ]
+
+
 CASES = {
     "workload": workload,
     "geometry": geometry,
@@ -414,6 +466,8 @@ CASES = {
     "saturation": saturation,
     "wake": wake,
     "registers": registers,
+    "arbiter_stall": arbiter_stall,
+    "line_start": line_start,
 }
 
 

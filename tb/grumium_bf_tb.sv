@@ -1120,6 +1120,50 @@ module grumium_bf_tb;
     check_end(0, 32'hFFFFFFFF, 1'b1);
   endtask
 
+  // the output is held three times near the end of each emission, where the lanes hold queued requests that
+  // meet on banks, so that requests wait at their queue heads through the hold and meet requests issued after it
+  task automatic test_arbiter_stall();
+    int hold_beat [3] = '{76, 42, 21};
+    int hold_cycles [3] = '{512, 340, 420};
+    begin_case();
+    fork
+      run_case();
+      for (int emission = 0; emission < phase_count && !failed; emission++) begin
+        for (int hold = 0; hold < 3 && !failed; hold++) begin
+          wait_beats(phase_beats[0] * (emission + 1) - hold_beat[hold], 150000);
+          sink_hold = 1'b1;
+          wait_cycles(hold_cycles[hold]);
+          sink_hold = 1'b0;
+        end
+      end
+    join
+    wait_finished("arbiter stall", 150000);
+    check_end(0, 32'hFFFFFFFF, 1'b1);
+  endtask
+
+  // a second test in one run starts from both resets with the bench's counters cleared, as in a run of its own
+  task automatic restart_bench(input string name);
+    test_name = name;
+    case_name = name;
+    flush_expected();
+    shadow_reset();
+    emissions_expected = 0;
+    beats_received = 0;
+    sink_ready_percent = 100;
+    stream_gap_percent = 0;
+    pulse_on_accept = 1'b0;
+    reset_all();
+    check_start();
+  endtask
+
+  // the second emission starts eight lines while ingress stands at its base plus 29
+  task automatic test_line_start();
+    begin_case();
+    run_case();
+    wait_finished("line start", 150000);
+    check_end(0, 32'hFFFFFFFF, 1'b1);
+  endtask
+
   // rst_n alone in mid-emission, then a replay of the case from the kept registers
   task automatic test_core_reset();
     logic [31:0] restored;
@@ -1686,6 +1730,20 @@ module grumium_bf_tb;
       "wake": test_wake();
       "registers": test_registers();
       "saturation": test_plain();
+      "arbiter_stall": test_arbiter_stall();
+      "line_start": test_line_start();
+      "backpressure,arbiter_stall": begin
+        case_name = "workload";
+        test_backpressure();
+        restart_bench("arbiter_stall");
+        test_arbiter_stall();
+      end
+      "pulses,line_start": begin
+        case_name = "pulses";
+        test_pulses();
+        restart_bench("line_start");
+        test_line_start();
+      end
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (!failed) begin
