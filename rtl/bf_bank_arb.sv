@@ -39,7 +39,7 @@ module bf_bank_arb #(
   localparam int STAMP_BITS = $clog2(IN_FLIGHT) + 1;
   localparam int CREDIT_BITS = $clog2(WINDOW_SLOTS + 1);
   localparam int INGRESS_PATIENCE = 4;
-  localparam logic [7:0] ISSUE_TO_QUEUE = 8'd8;
+  localparam logic [63:0] ISSUE_TO_QUEUE = 64'd8;
 
   // per-lane views of the ports
   logic [2:0]       request_bank [LANES];
@@ -358,21 +358,21 @@ module bf_bank_arb #(
   assign busy = head_valid_q != '0 || route_valid_q[0] != '0 || route_valid_q[1] != '0 || route_valid_q[2] != '0 || bank_ce != '0;
 
   // issue to crossbar output bound, for requests that never waited at the head of their queue
-  logic [7:0]            time_q;
-  logic [7:0]            slot_issue_q [LANES][SLOTS];
-  logic [7:0]            head_issue_q [LANES];
+  // The issue times are 64 bits wide and never wrap in a simulation, because a request can wait at its queue
+  // head for as long as the output is held, and a narrower time would order such a head after younger ones.
+  logic [63:0]           time_q;
+  logic [63:0]           slot_issue_q [LANES][SLOTS];
+  logic [63:0]           head_issue_q [LANES];
   logic [COUNT_BITS-1:0] tainted_q [LANES];
   logic [COUNT_BITS-1:0] tainted_next [LANES];
-  logic [7:0]            route_issue_q [3][LANES];
+  logic [63:0]           route_issue_q [3][LANES];
   logic                  route_tainted_q [3][LANES];
-  logic [7:0]            latency [LANES];
+  logic [63:0]           latency [LANES];
   logic [LANES-1:0]      oldest;
 
   // issue order from the issue times, independent of the stamps
-  function automatic logic issued_before(input logic [7:0] first, input logic [7:0] second);
-    logic [7:0] distance;
-    distance = second - first;
-    return distance != '0 && !distance[7];
+  function automatic logic issued_before(input logic [63:0] first, input logic [63:0] second);
+    return first < second;
   endfunction
 
   always_comb begin
@@ -410,9 +410,10 @@ module bf_bank_arb #(
     end
   end
 
+  // the count starts at the issue-to-queue delay, so that an issue time taken from it is never below zero
   always_ff @(posedge clk) begin
     if (rst) begin
-      time_q <= '0;
+      time_q <= ISSUE_TO_QUEUE;
     end else begin
       time_q <= time_q + 1'b1;
     end
@@ -442,7 +443,7 @@ module bf_bank_arb #(
         assert (!(req_valid[lane] && req_pair[lane] && request_address_next[lane][7:2] != request_address[lane][7:2])) else $error("lane %0d: paired request across channels", lane);
         assert (!req_valid[lane] || 6'(req_group * LANES + lane) == request_address[lane][7:2]) else $error("lane %0d: request group does not match its channel", lane);
         assert (!head_valid_q[lane] || STAMP_BITS'(stamp_q - head_stamp_q[lane]) <= STAMP_BITS'(IN_FLIGHT)) else $error("lane %0d: more than %0d issues in flight", lane, IN_FLIGHT);
-        assert (!route_valid[lane] || route_tainted_q[2][lane] || latency[lane] <= 8'd16) else $error("lane %0d: issue to crossbar output took %0d cycles", lane, latency[lane]);
+        assert (!route_valid[lane] || route_tainted_q[2][lane] || latency[lane] <= 64'd16) else $error("lane %0d: issue to crossbar output took %0d cycles", lane, latency[lane]);
         assert (!oldest[lane] || grant[lane]) else $error("lane %0d: the oldest request was not granted", lane);
         for (int other = 0; other < LANES; other++) begin
           if (other != lane && head_valid_q[lane] && head_valid_q[other]) begin

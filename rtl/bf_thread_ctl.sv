@@ -888,24 +888,28 @@ module bf_thread_ctl #(
   assign busy = current_valid | pending_valid | |running | candidate_valid | issue_valid | request_valid | groups_in_flight != '0;
 
   // checks
+  // A wait behind the floor is counted only while every running line's first point is known. Until then the
+  // emission's base holds ingress at base + 29 and a point may wait for a word above it, for as long as the
+  // other lines take to compute their first points.
   logic       waiting;
+  logic       heads_known;
   logic [6:0] held_cycles;
 
   always_comb begin
     waiting = 1'b0;
+    heads_known = 1'b1;
     for (int t = 0; t < THREADS; t++) begin
       waiting = waiting | (running[t] & slot_valid[t][0] & ~need_ok[t]);
+      heads_known = heads_known & (~running[t] | head_known[t]);
     end
     waiting = waiting & ~floor_branch;
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !(floor_held && waiting)) begin
       held_cycles <= '0;
-    end else if (floor_held && waiting) begin
+    end else if (heads_known) begin
       held_cycles <= held_cycles + 7'(held_cycles != 7'h7F);
-    end else begin
-      held_cycles <= '0;
     end
   end
 
