@@ -55,7 +55,8 @@ set_input_delay {*}$core -max 360 [get_ports m_bf_tready]
 set_input_delay {*}$core -min 0 [get_ports m_bf_tready]
 
 # core reset
-# rst_n feeds one register at the top of the domain, so half the period is left to its source
+# rst_n feeds two registers, the core reset register and the root-gate enable register in bf_clock_ctl, so
+# half the period is left to its source
 set_input_delay {*}$core -max [expr {$clk_period / 2}] [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 

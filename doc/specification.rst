@@ -228,7 +228,9 @@ no more than 29 words, from the word of the smallest to the word after the
 largest. A safe rule is a span of 112 samples from the smallest delay to the
 largest. A point beyond it is still issued, its reads beyond ``F + 29`` return
 older ring contents, and ``ERRORS.SPAN`` is set. The block never waits for a
-word that ingress is not allowed to write.
+word that ingress is not allowed to write. At the start of an emission's lines
+the floor stays at the emission's base until the first point of every line has
+been computed, and a point that reads above base + 29 waits until then.
 
 Aperture and steering limits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
