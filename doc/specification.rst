@@ -269,8 +269,10 @@ is a span of 112 samples from the smallest delay to the largest. A line whose
 delays fall holds the floor at the lowest word that its remaining points read,
 so that word counts toward the span of each of its points. A point beyond the
 span is still issued, its reads beyond ``F + 29`` return older ring contents,
-and ``ERRORS.SPAN`` is set. The block never waits for a
-word that ingress is not allowed to write.
+and ``ERRORS.SPAN`` is set. The block never waits for a word that ingress is
+not allowed to write. At the start of an emission's lines the floor stays at
+the emission's base until the first point of every line has been computed,
+and a point that reads above base + 29 waits until then.
 
 Aperture and steering limits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
