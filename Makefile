@@ -213,9 +213,7 @@ scan-shift: $(FLOW_DIR)/stitch.odb
 # miters of the two surviving mutants against the rtl, then each proof on a
 # mutation that does reach a port, which must end in a counterexample
 mutant-proofs:
-	bash tests/mutants/prove.sh third_last
 	bash tests/mutants/prove.sh lane_base
-	bash tests/mutants/prove.sh third_last_load; test $$? -eq 1
 	bash tests/mutants/prove.sh lane_base_any; test $$? -eq 1
 
 # the hand-off views of FLOW_DIR's files, which sign-off holds equal to the

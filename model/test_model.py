@@ -2,6 +2,7 @@ import glob
 import math
 import os
 import random
+import re
 
 import pytest
 
@@ -449,3 +450,15 @@ def test_throughput_estimate():
 
     straddling = throughput.Block(throughput.case_emission("straddle"), 8).run()
     assert straddling.longest_clean_latency <= 16
+
+
+def test_held_ring_cases_name_their_first_floor():
+    # with the output held from before the pulse, the floor stays at the first
+    # point's floor word, and the testbench expects ingress to stop one round past it plus 29
+    bench = open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "grumium_bf_tb.sv")).read()
+    named = dict((name, int(word)) for name, word in re.findall(r'"(ring_\w+)": return (\d+);', bench))
+    assert set(named) == {"ring_upward", "ring_lateral"}
+    for name, word in named.items():
+        case, result, notes = gen_cases.build(name)
+        assert result.emissions[0].lines[0].points[0].floor_word == word, name
+

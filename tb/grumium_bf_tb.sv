@@ -1681,6 +1681,16 @@ module grumium_bf_tb;
   // a line whose delays fall, with the stream running a ring's length past the last word that the
   // line reads. with the output held, m_bf_tready stays low from before the pulse until ingress has
   // been held at the floor for 50 cycles.
+  // floor word of each held case's first point, from the reference model; the model's tests
+  // read these lines and compare them with the generated cases
+  function automatic int ring_first_floor(input string name);
+    case (name)
+      "ring_upward": return 40;
+      "ring_lateral": return 25;
+      default: return -1000;
+    endcase
+  endfunction
+
   task automatic test_falling_line(input bit hold_output);
     int waited;
     begin_case();
@@ -1696,6 +1706,9 @@ module grumium_bf_tb;
       end
       $display("output released with the echo stream held at round %0d channel %0d, %0d beats out",
                stream_round, stream_channel, beats_received);
+      if (stream_round != ring_first_floor(case_name) + 30 || stream_channel != 0)
+        fail($sformatf("ingress held at round %0d channel %0d, expected round %0d, one past the first point's floor word plus 29",
+                       stream_round, stream_channel, ring_first_floor(case_name) + 30));
       sink_hold = 1'b0;
     end
     wait_finished(test_name, 50000);

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# exit 0: proved, 1: counterexample, 3: undecided or timed out
+# exit 0: proved, 1: counterexample, 2: the run itself failed, 3: undecided or timed out
 set -euo pipefail
 
 mutation=${1:-third_last}
@@ -77,6 +77,9 @@ elif grep -q 'DONE (PASS' sby.log; then
 elif grep -q 'DONE (FAIL' sby.log; then
   verdict=counterexample
   code=1
+elif grep -q 'DONE (ERROR' sby.log; then
+  verdict="tool error, see $log"
+  code=2
 else
   verdict=undecided
   code=3
