@@ -210,7 +210,7 @@ $(FLOW_DIR)/final.gds: $(STAMPS)/gds.sha
 scan-shift: $(FLOW_DIR)/stitch.odb
 	bash tests/flow/scan_shift.sh
 
-# miters of the two surviving mutants against the rtl, then each proof on a
+# miter of the surviving lane-base mutant against the rtl, then its proof on a
 # mutation that does reach a port, which must end in a counterexample
 mutant-proofs:
 	bash tests/mutants/prove.sh lane_base

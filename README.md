@@ -18,7 +18,20 @@ signal routing faint.*
 
 ## Status
 
-Signed off and released as 1.0. The release run (`runs/release.rst`), one
+Main holds the repairs of four defects found in release 1.0, each with a
+bench test that fails on release 1.0's RTL and passes on main's: the
+emission now takes `CTRL.OUT_SHIFT` with its pulse, the ring floor covers
+every point that a running line can still issue, and two RTL assertions no
+longer fire on legal input (the bank arbiter's age order after a long
+output stall, and the floor-wait bound at a line start). The first two
+change the netlist (96,848 cells after synthesis against 88,015), so
+main's RTL is not laid out or signed off yet, and the figures below are
+release 1.0's. The functional sign-off checks pass on main (bench 16 of
+16, coverage 3 of 3, mutants 28 of 30 before the floor check that kills
+the new survivor, see below). A trial of the flow on main's RTL is
+recorded in `runs/run17_trial.rst`.
+
+Release 1.0 is signed off. The release run (`runs/release.rst`), one
 uninterrupted `make signoff SIGNOFF_ARGS=--record` on a fresh clone of
 commit bb29592 with an empty build folder, gives `SIGNOFF PASS` for
 `grumium_bf` with the locked limits, die-area goal included: 28 checks
@@ -85,8 +98,12 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
   (`runs/sizing.rst`), frozen at commit 4601a0c with the outline of commit
   2a57476 (die 262.116 x 165.24 um, core 257.796 x 160.92 um).
 - The bench: bit-exact against the model, 16 of 16 at sign-off, coverage 3
-  of 3, 4.745 taps per cycle; mutants 96.7% (control logic 95%). The two
-  surviving mutants are proved unable to change a port (below).
+  of 3, 4.745 taps per cycle at 6 lanes (5.041 at 7 and 6.282 at 8 in
+  `tb/run_lanes.sh`). Its twelve runs include the repairs' tests: the
+  falling-line cases after the weights case (`ring_upward`, `ring_lateral`,
+  `ring_focal`), the `OUT_SHIFT` write after the saturation case, the
+  arbiter stall after the backpressure test and the line start after the
+  pulses test, each also runnable alone by its name.
 - Scan: 16 chains of 1,089 to 1,090 flops with one lockup latch, stitched by
   placement; the shift simulation passes every chain and fails on a broken
   link.
@@ -102,6 +119,8 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
 
 ### Open
 
+- Layout and sign-off of main's RTL (the repairs of release 1.0). The
+  trial to global routing in `runs/run17_trial.rst` is the starting point.
 - The tree and global-route stages still read the SDC ahead of their
   parasitics, so their port budgets count from a register chosen on
   unwired clock nets (2.0 ps early at SS, 4.3 ps late at FF on run 16's
@@ -117,14 +136,22 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
 
 ### Verification notes
 
-- Mutants that survive: two of the sign-off command's mutants check
-  (`--only mutants`, its default draw, 494 s on 2 cores at commit 835566d).
-  It names them `rtl/grumium_bf.sv:540: bit 13 of 'lane_base_q[stage - 1]'
-  inverted` (the copy from stage 3 to stage 4 of the base delay line) and
-  `rtl/bf_tx_delay.sv:332: u_tx_delay.third_last inverted`. Its own proof
-  of each was undecided. No bench case was written for either, because
-  neither can change a port. The reasoning follows, and `make mutant-proofs`
-  proves both, the base mutant under one assumption.
+- Mutants that survive: sign-off's mutants check on main's RTL (`--only
+  mutants`, its default draw, 565 s on 3 cores) caught 28 of 30 in all and
+  20 of 20 in control logic. It names two survivors.
+  `rtl/bf_tx_delay.sv:352: u_tx_delay.source_near[6] stuck at 0 in
+  'corner_a - source_near'` raises the floor bound by up to one word, which
+  the two-word guard band absorbs, so no sample changes, but ingress is held
+  one round later. The held falling-line cases therefore check the round at
+  which ingress stops, and the mutant fails there (round 71 against 70 in
+  `ring_upward`). `rtl/grumium_bf.sv:564: bit 13 of 'lane_base_q[stage -
+  1]' inverted` (the copy from stage 3 to stage 4 of the base delay line)
+  cannot change a port, and `make mutant-proofs` proves it under one
+  assumption. Release 1.0's draw also left `u_tx_delay.third_last`
+  inverted, which the workload run now catches because results are taken
+  in phase 4. Its miter (`prove.sh third_last`, `tests/mutants/tx_pair*.sv`)
+  runs on the RTL of commit d11d12f and is no longer part of
+  `make mutant-proofs`.
   - Base bit 13: every base that a lane takes is flipped in bit 13, which
     moves it by 8,192 words. A lane uses its word index only in bits 4 to 0
     and in tag comparisons between two words, so the flip is seen only when
@@ -132,47 +159,34 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
     in bit 13. The base is the emission's and cannot change while a line
     runs, and between the last group of one emission and the first of the
     next the lane is empty, so its tags are cleared.
-  - `third_last`: inverted at the flop output, the flop reloads its own
-    inverse in every cycle but phase 4, so `result_last` is true in phases
-    1 and 3 and inverted in 0, 2 and 4. The thread unit takes it only with
-    `result_valid`, which is high in phase 3 alone.
 
-  `make mutant-proofs` (`tests/mutants/`) checks both with sby on one core
-  each. A miter holds an original and a mutated copy, both started from
-  zeros with every input free (reset included), and compares every output
-  in every cycle. The `third_last` miter holds the thread and transmit units
-  together, with the mutated transmit unit made by sed at run time. The base
+  `make mutant-proofs` (`tests/mutants/`) checks it with sby on one core. A
   miter holds one lane (`LANE` 0, `LANES` 6) twice, the second fed with the
-  base flipped in bit 13.
-
-  Equal ports alone are not inductive, so each miter also asserts how the
-  two copies' registers relate, and the same run proves these invariants
-  with the ports:
-  - `third_last`: every register of the two thread units and of the two
-    transmit units is equal except `third_last`. The phase ring is zero or
-    one-hot, and nothing is valid while it is zero. `result_valid` implies
-    `third_valid` in phase 3, and while `third_valid` is high the mutated
-    `third_last` is the original's inverted in phases 0, 2 and 4.
-  - Base bit 13: every other lane register is equal, memories included, and
-    the queue pointers are in range. The mutated `base_q` differs from the
-    original's in bit 13 at most, and exactly there whenever a request or a
-    valid tag can use it. A valid tag word equals the original's in bits 12
-    to 0 and lies one step of 8,192 away above them. The environment's
-    delay line equals `valid_q`, its held bit is bit 13 of `base_q`, and
-    after an idle cycle no request or valid tag is left.
+  base flipped in bit 13, both started from zeros with every input free
+  (reset included), and compares every output in every cycle. Equal ports
+  alone are not inductive, so the miter also asserts how the two copies'
+  registers relate, and the same run proves these invariants with the
+  ports. Every other lane register is equal, memories included, and the
+  queue pointers are in range. The mutated `base_q` differs from the
+  original's in bit 13 at most, and exactly there whenever a request or a
+  valid tag can use it. A valid tag word equals the original's in bits 12
+  to 0 and lies one step of 8,192 away above them. The environment's delay
+  line equals `valid_q`, its held bit is bit 13 of `base_q`, and after an
+  idle cycle no request or valid tag is left.
 
   The base miter keeps one assumption: bit 13 of the base that the lane
   takes changes only after a cycle with `busy` low. It stands for the
   reasoning above about the thread unit and the accumulator, and its proof
-  on the RTL is undecided (see the environment harness below). Each proof has a twin on an input that reaches a port, which must
-  end in a counterexample. The twins run in bmc mode and compare the ports
-  alone, and the `third_last` twin searches with the geometry inputs at zero
-  (`elem_x0`, `pitch`, the transmit source, the line starts and steps,
-  `zone_start`), which keeps its arithmetic constant. `prove.sh` exits with
-  0 for proved, 1 for a counterexample and 3 for undecided or timed out
-  (`PROOF_SECONDS`, 3600 s by default), and anything else fails the target.
-  The first four results below are from commit 3da07f5 and the last three
-  from commit 0860737, one core each.
+  on the RTL is undecided (see the environment harness below). The proof
+  has a twin on an input that reaches a port (`lane_base_any`), which must
+  end in a counterexample and runs in bmc mode on the ports alone.
+  `prove.sh` exits with 0 for proved, 1 for a counterexample, 2 when sby
+  itself fails and 3 for undecided or timed out (`PROOF_SECONDS`, 3600 s by
+  default), and anything else fails the target. `make mutant-proofs` on
+  main's RTL proves `lane_base` in 5.5 s and finds the twin's
+  counterexample at step 9. The table's first four results are from commit
+  3da07f5 (the `third_last` rows on release 1.0's transmit unit) and the
+  last three from commit 0860737, one core each.
 
   | Command | Input | Engine | Result | Time | Memory |
   |---|---|---|---|---|---|
@@ -184,10 +198,11 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
   | `prove.sh lane_base_env_bound` | the assumption, asserted on the RTL | `abc bmc3`, depth 60 | no counterexample (exit 3) | 24 s | 321 MB |
   | `prove.sh lane_base_env_spoiled` | queued base on the issue bus | `abc bmc3`, depth 40 | counterexample, `base_held` at step 30 | 20 s | 318 MB |
 
-  ABC's `scorr` merges the registers that it proves equal by induction
-  before PDR starts, and PDR then closes the rest. Without it PDR on the
-  same miter was still undecided after 10 minutes (frame 23), and `smtbmc`
-  needed 7 minutes with yices and 6 with z3. For the lane, z3 closes the
+  On the `third_last` miter ABC's `scorr` merged the registers that it
+  proved equal by induction before PDR started, and PDR then closed the
+  rest. Without it PDR on the same miter was still undecided after 10
+  minutes (frame 23), and `smtbmc` needed 7 minutes with yices and 6 with
+  z3. For the lane, z3 closes the
   induction in seconds, while yices had not ended after 20 minutes. The
   invariants were seen failing on the twins' inputs with them kept in
   (the tag word at step 9, the `third_last` phase relation at step 17).
@@ -247,6 +262,8 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
 ## Targets and results
 
 Figures from the release run of commit bb29592 (RTL 4601a0c) unless named.
+They are release 1.0's. Main's RTL (see Status) has not been laid out in
+full, and only the rows that name main come from it.
 It repeated run 16 exactly, stage reports included, so each figure is run
 16's as well.
 
@@ -254,7 +271,7 @@ It repeated run 16 exactly, stage reports included, so each figure is run
 |---|---|---|---|
 | core clock | 1.125 GHz at SS with OCV | sign-off: setup +4.5 ps at SS in `func` (5% derates, 27 ps uncertainty); WNS +0.3 ps after placement (ideal clocks), -4.2 ps after the clock tree, -19.6 ps at global route, -14.8 ps on extracted parasitics after routing, +4.5 ps after the ECO | release run, bb29592 (as run 16; ECO of e4380c3) |
 | AXI4-Lite clock | 562.5 MHz, synchronous | timed together with `clk`; the clocks check passes (port registers of both clocks within the bar) | release run, bb29592 (as run 16) |
-| throughput | 0.65 taps per lane-cycle (5.2 at 8 lanes) on the workload defined in the specification (section Sizing and throughput) | 4.745 taps per cycle at 6 lanes, 0.79 per lane, on that workload | bench `+test=workload`; sign-off goals, release run, bb29592 (as run 16) |
+| throughput | 0.65 taps per lane-cycle (5.2 at 8 lanes) on the workload defined in the specification (section Sizing and throughput) | 4.745 taps per cycle at 6 lanes, 0.79 per lane, on that workload; on main 4.745 at 6 lanes (0.79), 5.041 at 7 (0.72) and 6.282 at 8 (0.79) | bench `+test=workload`; sign-off goals, release run, bb29592 (as run 16); main's RTL of commit 205ff93, bench and `tb/run_lanes.sh` |
 | size | about 50,000 instances | 88,006 cells after synthesis (arrays mapped word by word); 99,563 cells placed and 15,225 um2 of cells at sign-off, 52.4% with the macros | release run, bb29592 (as run 16) |
 | outline | 1.6:1, long side east-west, 48% | frozen core 257.796 x 160.92 um, 1.602:1, 48.1% at the floorplan; 51.9% after routing (own utilization report) | release run, bb29592 (as run 16) (outline of commit 2a57476) |
 | pins | echo west, output east, AXI4-Lite and pulse south | 251 pins on their planned edges and layers (view test on the abstract LEF) | release run, bb29592 (as run 16) |
@@ -288,7 +305,7 @@ It repeated run 16 exactly, stage reports included, so each figure is run
 | `make picture` | the layout picture of the placed database |
 | `make floorplan-picture` | the README's picture: SRAMs, lane bands and units coloured, with the signal routing faint, from `FLOORPLAN_PICTURE_DB` (the final database by default) |
 | `make own_utilization` | standard cells and macros over the core on the final database, beside the placed database's figure (part of `make own_checks`) |
-| `make mutant-proofs` | the proofs that the two surviving mutants cannot change a port, and their twins, which must end in counterexamples |
+| `make mutant-proofs` | the proof that the lane-base mutant cannot change a port, and its twin, which must end in a counterexample |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` from the reference model |
 | `python3 model/throughput.py` | cycle-level throughput estimate of the sustained workload |
 | `bash tb/run_lanes.sh` | own simulations at the other `LANES` values |
