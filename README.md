@@ -27,8 +27,7 @@ output stall, and the floor-wait bound at a line start). The first two
 change the netlist (96,848 cells after synthesis against 88,015), so
 main's RTL is not laid out or signed off yet, and the figures below are
 release 1.0's. The functional sign-off checks pass on main (bench 16 of
-16, coverage 3 of 3, mutants 28 of 30 before the floor check that kills
-the new survivor, see below). A trial of the flow on main's RTL is
+16, coverage 3 of 3, mutants 29 of 30 and 20 of 20 in control logic). A trial of the flow on main's RTL is
 recorded in `runs/run17_trial.rst`.
 
 Release 1.0 is signed off. The release run (`runs/release.rst`), one
@@ -137,17 +136,17 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
 ### Verification notes
 
 - Mutants that survive: sign-off's mutants check on main's RTL (`--only
-  mutants`, its default draw, 565 s on 3 cores) caught 28 of 30 in all and
-  20 of 20 in control logic. It names two survivors.
+  mutants`, its default draw, 523 s on 3 cores) catches 29 of 30 in all
+  and 20 of 20 in control logic. Its first run on the repaired RTL left
   `rtl/bf_tx_delay.sv:352: u_tx_delay.source_near[6] stuck at 0 in
-  'corner_a - source_near'` raises the floor bound by up to one word, which
-  the two-word guard band absorbs, so no sample changes, but ingress is held
-  one round later. The held falling-line cases therefore check the round at
-  which ingress stops, and the mutant fails there (round 71 against 70 in
-  `ring_upward`). `rtl/grumium_bf.sv:564: bit 13 of 'lane_base_q[stage -
-  1]' inverted` (the copy from stage 3 to stage 4 of the base delay line)
-  cannot change a port, and `make mutant-proofs` proves it under one
-  assumption. Release 1.0's draw also left `u_tx_delay.third_last`
+  'corner_a - source_near'`, which raises the floor bound by up to one
+  word. The two-word guard band absorbs that, so no sample changes, but
+  ingress is held one round later. The held falling-line cases therefore
+  check the round at which ingress stops, and the mutant now fails there
+  (round 71 against 70 in `ring_upward`). The one survivor left,
+  `rtl/grumium_bf.sv:564: bit 13 of 'lane_base_q[stage - 1]' inverted` (the
+  copy from stage 3 to stage 4 of the base delay line), cannot change a
+  port, and `make mutant-proofs` proves it under one assumption. Release 1.0's draw also left `u_tx_delay.third_last`
   inverted, which the workload run now catches because results are taken
   in phase 4. Its miter (`prove.sh third_last`, `tests/mutants/tx_pair*.sv`)
   runs on the RTL of commit d11d12f and is no longer part of
