@@ -339,16 +339,12 @@ module bf_thread_ctl #(
 
   // working set of the requesting thread, selected by a one-hot and-or
   logic [12:0] final_pick;
-  logic [13:0] step_x_pick;
-  logic [13:0] step_z_pick;
 
   always_comb begin
     request_point = '0;
     final_pick = '0;
     request_px_acc = '0;
     request_pz_acc = '0;
-    step_x_pick = '0;
-    step_z_pick = '0;
     request_aperture_first = '0;
     request_aperture_last = '0;
     request_end_px = '0;
@@ -361,8 +357,6 @@ module bf_thread_ctl #(
       final_pick |= {13{request_select[t]}} & final_point[t];
       request_px_acc |= {28{request_select[t]}} & px_acc[t];
       request_pz_acc |= {28{request_select[t]}} & pz_acc[t];
-      step_x_pick |= {14{request_select[t]}} & step_x[t];
-      step_z_pick |= {14{request_select[t]}} & step_z[t];
       request_aperture_first |= {6{request_select[t]}} & aperture_first[t];
       request_aperture_last |= {6{request_select[t]}} & aperture_last[t];
       request_end_px |= {16{request_select[t]}} & end_px[t];
@@ -374,21 +368,6 @@ module bf_thread_ctl #(
   end
 
   assign request_last = request_point == final_pick;
-
-  // shared point step; a line start loads the same buses, since no thread steps while lines start
-  logic [12:0] point_step;
-  logic [27:0] px_step;
-  logic [27:0] pz_step;
-  logic [12:0] point_load;
-  logic [7:0]  px_low_load;
-  logic [11:0] pz_outer_load;
-
-  assign point_step = request_point + 13'd1;
-  assign px_step = request_px_acc + {{14{step_x_pick[13]}}, step_x_pick};
-  assign pz_step = request_pz_acc + {{14{step_z_pick[13]}}, step_z_pick};
-  assign point_load = start ? '0 : point_step;
-  assign px_low_load = start ? '0 : px_step[7:0];
-  assign pz_outer_load = start ? '0 : {pz_step[27:24], pz_step[7:0]};
 
   // line set-up, one thread after another before its first point: the last point, and the
   // last point short of the focal depth for a line going deeper or the last one at or
@@ -584,11 +563,16 @@ module bf_thread_ctl #(
       end
     end
 
+    // each thread steps its own accumulators, so the step does not wait for the request select
     always_ff @(posedge clk) begin
-      if (launch || step) begin
-        point_next[t] <= point_load;
-        px_acc[t] <= {start ? {{4{line_x0[t][15]}}, line_x0[t]} : px_step[27:8], px_low_load};
-        pz_acc[t] <= {pz_outer_load[11:8], start ? line_z0[t] : pz_step[23:8], pz_outer_load[7:0]};
+      if (launch) begin
+        point_next[t] <= '0;
+        px_acc[t] <= {{4{line_x0[t][15]}}, line_x0[t], 8'd0};
+        pz_acc[t] <= {4'd0, line_z0[t], 8'd0};
+      end else if (step) begin
+        point_next[t] <= point_next[t] + 13'd1;
+        px_acc[t] <= px_acc[t] + {{14{step_x[t][13]}}, step_x[t]};
+        pz_acc[t] <= pz_acc[t] + {{14{step_z[t][13]}}, step_z[t]};
       end
     end
 
@@ -756,15 +740,24 @@ module bf_thread_ctl #(
   assign written_limit = written_offset - 16'd30;
   assign written_above = ~written_limit[15] & written_limit[14:12] != '0;
 
-  // plain ripple compares, far smaller than the adders that a relational operator maps to
+  // plain ripple compares, far smaller than the adders that a relational operator maps to,
+  // run as two halves side by side so that the chain is six gates long
   function automatic logic at_least(input logic [11:0] value, input logic [11:0] limit);
-    logic result;
+    logic low;
+    logic high;
+    logic above;
 
-    result = 1'b1;
-    for (int i = 0; i < 12; i++) begin
-      result = value[i] & ~limit[i] | value[i] & result | ~limit[i] & result;
+    low = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      low = value[i] & ~limit[i] | value[i] & low | ~limit[i] & low;
     end
-    return result;
+    high = 1'b1;
+    above = 1'b0;
+    for (int i = 6; i < 12; i++) begin
+      high = value[i] & ~limit[i] | value[i] & high | ~limit[i] & high;
+      above = value[i] & ~limit[i] | value[i] & above | ~limit[i] & above;
+    end
+    return above | high & low;
   endfunction
 
   function automatic logic in_reach(input logic [11:0] offset, input logic [15:0] limit);
