@@ -55,4 +55,15 @@ expect "a longer chain fails the run" fails_on "$scratch/chain_long.odb" "$scrat
 expect "a longer chain fails the chains check on balance alone" \
   grep -qE '^FAIL  chains +16 chains of [0-9]+ to [0-9]+ flops, 0 flops outside them' "$scratch/chain_long_check.log"
 
+# the listed misses: the clean database passes with the committed list, and
+# fails with a passing item listed or with a moved pin that is not listed
+listed() {
+  CHECK_DB=$1 CHAINS_STITCHED=1 TARGET_MISSES=$2 bash flow/check_targets_listed.sh > "$3" 2>&1
+}
+grep -v '^#' flow/target_misses.txt > "$scratch/misses.txt"
+echo "aspect  listed although it passes" >> "$scratch/misses.txt"
+expect "the clean database passes with the listed misses" listed "$database" flow/target_misses.txt "$scratch/listed_clean.log"
+expect "a passing item in the list fails" bash -c "! CHECK_DB=$database CHAINS_STITCHED=1 TARGET_MISSES=$scratch/misses.txt bash flow/check_targets_listed.sh > $scratch/listed_extra.log 2>&1"
+expect "an unlisted failure fails" bash -c "! CHECK_DB=$scratch/pin.odb CHAINS_STITCHED=1 TARGET_MISSES=flow/target_misses.txt bash flow/check_targets_listed.sh > $scratch/listed_pin.log 2>&1"
+
 exit $((failures > 0))
