@@ -24,7 +24,7 @@ emission now takes `CTRL.OUT_SHIFT` with its pulse, the ring floor covers
 every point that a running line can still issue, and two RTL assertions no
 longer fire on legal input (the bank arbiter's age order after a long
 output stall, and the floor-wait bound at a line start). The first two
-change the netlist (96,848 cells after synthesis against 88,015), so
+change the netlist (99,147 cells after synthesis against 88,015), so
 main's RTL is not laid out or signed off yet, and the figures below are
 release 1.0's. The functional sign-off checks pass on main (bench 16 of
 16, coverage 3 of 3, mutants 29 of 30 and 20 of 20 in control logic). A trial of the flow on main's RTL is
@@ -119,7 +119,14 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
 ### Open
 
 - Layout and sign-off of main's RTL (the repairs of release 1.0). The
-  trial to global routing in `runs/run17_trial.rst` is the starting point.
+  trials in `runs/run17_trial.rst` are the starting point: the thread
+  unit's paths set the timing after the tree.
+- Utilization, a listed miss: the repairs grow the netlist to 15,093 um2 of
+  cells, 51.6% of the frozen core at the floorplan against the 48% target
+  (47% to 49%). The outline is frozen and the die area is a locked goal, so
+  the logic has to shrink by about 1,100 um2. The floorplan target check
+  fails the item on main, and CI's step passes only while the failing items
+  are exactly those of `flow/target_misses.txt`.
 - The tree and global-route stages still read the SDC ahead of their
   parasitics, so their port budgets count from a register chosen on
   unwired clock nets (2.0 ps early at SS, 4.3 ps late at FF on run 16's
@@ -272,7 +279,7 @@ It repeated run 16 exactly, stage reports included, so each figure is run
 | AXI4-Lite clock | 562.5 MHz, synchronous | timed together with `clk`; the clocks check passes (port registers of both clocks within the bar) | release run, bb29592 (as run 16) |
 | throughput | 0.65 taps per lane-cycle (5.2 at 8 lanes) on the workload defined in the specification (section Sizing and throughput) | 4.745 taps per cycle at 6 lanes, 0.79 per lane, on that workload; on main 4.745 at 6 lanes (0.79), 5.041 at 7 (0.72) and 6.282 at 8 (0.79) | bench `+test=workload`; sign-off goals, release run, bb29592 (as run 16); main's RTL of commit 205ff93, bench and `tb/run_lanes.sh` |
 | size | about 50,000 instances | 88,006 cells after synthesis (arrays mapped word by word); 99,563 cells placed and 15,225 um2 of cells at sign-off, 52.4% with the macros | release run, bb29592 (as run 16) |
-| outline | 1.6:1, long side east-west, 48% | frozen core 257.796 x 160.92 um, 1.602:1, 48.1% at the floorplan; 51.9% after routing (own utilization report) | release run, bb29592 (as run 16) (outline of commit 2a57476) |
+| outline | 1.6:1, long side east-west, 48% | frozen core 257.796 x 160.92 um, 1.602:1, 48.1% at the floorplan; 51.9% after routing (own utilization report). Main's RTL: 51.6% at the floorplan, missed | release run, bb29592 (as run 16) (outline of commit 2a57476); main, CI target check at commit 6a97f26 |
 | pins | echo west, output east, AXI4-Lite and pulse south | 251 pins on their planned edges and layers (view test on the abstract LEF) | release run, bb29592 (as run 16) |
 | SLVT share | at most 25% of cells | 1.67% of 99,563 cells (own check on the final database) | release run, bb29592 (as run 16) |
 | routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply straps on M8 and M9; detailed routing to no violation in seven iterations, both ECO router passes clean; routing, drc and lvs pass | release run, bb29592 (as run 16) |
@@ -287,7 +294,7 @@ It repeated run 16 exactly, stage reports included, so each figure is run
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement and scan stitching, `signoff run --early` on the globally placed database, the floorplan and scan target check on the stitched database (chains included), the lane-slice report and the frozen-outline guard, each with its spoiled-input test, the scan shift simulation, and the own checks that need no routed database. The steps run side by side on at most 8 threads (`CI_THREADS`), each once the flow stages that it reads are built, and each writes its log to `build/ci/` |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement and scan stitching, `signoff run --early` on the globally placed database, the floorplan and scan target check on the stitched database (chains included; it passes only while its failing items are exactly the listed misses of `flow/target_misses.txt`), the lane-slice report and the frozen-outline guard, each with its spoiled-input test, the scan shift simulation, and the own checks that need no routed database. The steps run side by side on at most 8 threads (`CI_THREADS`), each once the flow stages that it reads are built, and each writes its log to `build/ci/` |
 | `make place` | synthesis, scan-flop swap, floorplan, power grid, global placement and placement into `build/flow/` (`FLOW_DIR` to change it, `LANES` 6 by default) |
 | `make gds` | the stages after placement: `stitch`, `cts`, `groute` (global routing, then `GROUTE_ROUNDS`, 2 by default, rounds of repair on its estimate and global routing again), `route`, `eco` (timing ECO on the routed database), `fill`, `final` and the GDS (routing on `ROUTE_THREADS`, 12 by default, the detailed router running to its own end unless `ROUTE_ITERS` caps it for a trial; the ECO (`ECO_ROUTE=1`, the default) repairs slew and hold with buffers and setup by threshold swaps and routes the changed nets again, `ECO_ROUTE=0` swaps thresholds only; routing violations are carried on to the GDS, where sign-off's routing check lists them, unless `STRICT_ROUTE=1`) |
 | `make signoff` | everything to the GDS, the hand-off views (which sign-off holds equal to `views/`), then `signoff run signoff/grumium_bf.toml` on `FLOW_DIR`'s files (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_JOBS` 8 parallel jobs) with the own checks and the view test beside it |
