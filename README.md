@@ -26,7 +26,9 @@ longer fire on legal input (the bank arbiter's age order after a long
 output stall, and the floor-wait bound at a line start). The first two
 change the netlist (99,147 cells after synthesis against 88,015), so
 main's RTL is not laid out or signed off yet, and the figures below are
-release 1.0's. The functional sign-off checks pass on main (bench 16 of
+release 1.0's. At the frozen outline main's netlist fills 51.6% of the
+core at the floorplan, a miss of the 48% target (Open). The functional
+sign-off checks pass on main (bench 16 of
 16, coverage 3 of 3, mutants 29 of 30 and 20 of 20 in control logic). A trial of the flow on main's RTL is
 recorded in `runs/run17_trial.rst`.
 
