@@ -165,6 +165,15 @@ release    bb29592    make signoff      -14.8        n/a       +1.2       n/a   
                       (PASS, 28                                (FF)                              um2 of
                       checks; lock                                                               cells
                       n/a)
+run 17     RTL        tree              -45.5        -1.2      +4.8       n/a       n/a          96,848     ``run17_trial.rst``
+trial 1    205ff93,   global route,     -87.0        -17.9     -33.3      0         n/a          cells
+           flow       first
+           dab9495    round 1,          -117.3       -10.6     -2.2
+                      stopped
+run 17     RTL        tree              -52.2        -0.47     +9.5       n/a       n/a          99,147     ``run17_trial.rst``
+trial 2    7d1cd26                                                                               cells,
+                                                                                                 51.6% at
+                                                                                                 floorplan
 =========  =========  ================  ===========  ========  =========  ========  ===========  =========  ===========================
 
 Timing is at SS in ``func`` with 5% derates and 27 ps uncertainty, with
