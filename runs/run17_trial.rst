@@ -67,6 +67,8 @@ RTL of commit 7d1cd26, flow unchanged.
    placement                   +0.2 ps, hold -8.6 ps             0.0 ps, hold -7.2 ps
    tree                        -52.2 ps, TNS -0.47 ns,           -45.5 ps, TNS -1.22 ns,
                                hold +9.5 ps, 1,635 hold buffers  hold +4.8 ps, 2,027 hold buffers
+   global route, first         -85.6 ps, TNS -25.7 ns,           -87.0 ps, TNS -17.9 ns,
+                               hold -26.1 ps, no overflow        hold -33.3 ps, no overflow
 
 The thread unit's paths left the top of the list. The tree's worst paths
 are now the transmit unit's second squarer, from ``bound_operand`` to its
@@ -79,6 +81,11 @@ byte products (-52.2 to -28.7 ps), and one lane scan link
    u_tx_delay.bound_low_square[13]     486.7 ps insertion (capture), 49.0 ps reconvergence credit
    data path                           684.2 ps: three buffers for the operand's fanout (189 ps),
                                        then the 8 by 8 product
+
+At the first global route (on six threads) the same squarer path reads
+-85.6 ps, followed by the bank arbiter's queue heads into ingress
+(``u_bank_arb.head_high_q[3][0]`` to ``u_ingress.queue_data[80]``, -75.0
+ps), a path that the repairs did not touch.
 
 The product's logic is the first squarer's, which meets timing; the launch
 register sits 155 ps later on the tree than the product registers. The

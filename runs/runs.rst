@@ -171,8 +171,8 @@ trial 1    205ff93,   global route,     -87.0        -17.9     -33.3      0     
            dab9495    round 1,          -117.3       -10.6     -2.2
                       stopped
 run 17     RTL        tree              -52.2        -0.47     +9.5       n/a       n/a          99,147     ``run17_trial.rst``
-trial 2    7d1cd26                                                                               cells,
-                                                                                                 51.6% at
+trial 2    7d1cd26    global route,     -85.6        -25.7     -26.1      0         n/a          cells,
+                      first                                                                      51.6% at
                                                                                                  floorplan
 =========  =========  ================  ===========  ========  =========  ========  ===========  =========  ===========================
 
