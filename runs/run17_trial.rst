@@ -69,6 +69,8 @@ RTL of commit 7d1cd26, flow unchanged.
                                hold +9.5 ps, 1,635 hold buffers  hold +4.8 ps, 2,027 hold buffers
    global route, first         -85.6 ps, TNS -25.7 ns,           -87.0 ps, TNS -17.9 ns,
                                hold -26.1 ps, no overflow        hold -33.3 ps, no overflow
+   global route, round 1       -127.2 ps, TNS -2.56 ns,          -117.3 ps, TNS -10.6 ns,
+                               hold -1.0 ps, 1,679 hold buffers  hold -2.2 ps, 3,370 hold buffers
 
 The thread unit's paths left the top of the list. The tree's worst paths
 are now the transmit unit's second squarer, from ``bound_operand`` to its
@@ -86,6 +88,12 @@ At the first global route (on six threads) the same squarer path reads
 -85.6 ps, followed by the bank arbiter's queue heads into ingress
 (``u_bank_arb.head_high_q[3][0]`` to ``u_ingress.queue_data[80]``, -75.0
 ps), a path that the repairs did not touch.
+
+The first repair round cut the total to -2.56 ns but left one path worse:
+the floor compare from ``u_thread_ctl.round_limit_tight[7]`` to
+``u_ingress.ready_q`` (-127.2 ps), then the sweep and emission counters
+of the thread unit (-66.3 and -48.3 ps). Trial 2 was stopped there, at the
+session's end, before round 2.
 
 The product's logic is the first squarer's, which meets timing; the launch
 register sits 155 ps later on the tree than the product registers. The

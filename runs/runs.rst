@@ -173,7 +173,8 @@ trial 1    205ff93,   global route,     -87.0        -17.9     -33.3      0     
 run 17     RTL        tree              -52.2        -0.47     +9.5       n/a       n/a          99,147     ``run17_trial.rst``
 trial 2    7d1cd26    global route,     -85.6        -25.7     -26.1      0         n/a          cells,
                       first                                                                      51.6% at
-                                                                                                 floorplan
+                      round 1,          -127.2       -2.56     -1.0                              floorplan
+                      stopped
 =========  =========  ================  ===========  ========  =========  ========  ===========  =========  ===========================
 
 Timing is at SS in ``func`` with 5% derates and 27 ps uncertainty, with

@@ -122,9 +122,10 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
 
 - Layout and sign-off of main's RTL (the repairs of release 1.0). The
   trials in `runs/run17_trial.rst` are the starting point: on the present
-  RTL the tree reads -52.2 ps and the first global route -85.6 ps, led by
-  the transmit unit's second squarer, whose operand register launches 155
-  ps later on the tree than its product registers.
+  RTL the tree reads -52.2 ps, led by the transmit unit's second squarer,
+  whose operand register launches 155 ps later on the tree than its
+  product registers. Global routing reads -85.6 ps, then -127.2 ps after
+  one repair round (TNS -2.56 ns), led by the floor compare into ingress.
 - Utilization, a listed miss: the repairs grow the netlist to 15,093 um2 of
   cells, 51.6% of the frozen core at the floorplan against the 48% target
   (47% to 49%). The outline is frozen and the die area is a locked goal, so
