@@ -410,12 +410,28 @@ module bf_thread_ctl #(
   logic [27:0]        end_x_sum;
   logic [27:0]        end_z_sum;
 
+  // the lowest waiting thread, as an index and as a one-hot; the wide start point is taken by
+  // the one-hot and-or, so that it does not wait for the index
+  logic [THREADS-1:0] setup_pick;
+  logic [27:0]        setup_px;
+  logic [27:0]        setup_pz;
+
   always_comb begin
     setup_next = '0;
     for (int t = THREADS - 1; t >= 0; t--) begin
       if (setup_wait[t]) begin
         setup_next = 3'(t);
       end
+    end
+    setup_px = '0;
+    setup_pz = '0;
+    for (int t = 0; t < THREADS; t++) begin
+      setup_pick[t] = setup_wait[t];
+      for (int u = 0; u < t; u++) begin
+        setup_pick[t] = setup_pick[t] & ~setup_wait[u];
+      end
+      setup_px |= {28{setup_pick[t]}} & px_acc[t];
+      setup_pz |= {28{setup_pick[t]}} & pz_acc[t];
     end
   end
 
@@ -447,10 +463,10 @@ module bf_thread_ctl #(
       setup_final <= final_point[setup_next];
       setup_step_x <= {{2{step_x[setup_next][13]}}, step_x[setup_next], 12'd0};
       setup_step_z <= {{2{step_z[setup_next][13]}}, step_z[setup_next], 12'd0};
-      setup_end_x <= px_acc[setup_next];
-      setup_end_z <= pz_acc[setup_next];
-      setup_cross_x <= px_acc[setup_next];
-      setup_cross_z <= pz_acc[setup_next];
+      setup_end_x <= setup_px;
+      setup_end_z <= setup_pz;
+      setup_cross_x <= setup_px;
+      setup_cross_z <= setup_pz;
       setup_cross_point <= '0;
     end else if (setup_busy) begin
       setup_bit <= setup_bit - 4'd1;
@@ -722,17 +738,34 @@ module bf_thread_ctl #(
   // F + 29 is written. for an offset o from the current base these are o >= round - base - room
   // and o <= written - base - 30, taken in 16 bits since both sides stay within a few thousand.
   // the round side is registered for both rooms, and the round step since the last edge or
-  // the ingress advance picks the tighter one, so that only a one-bit select is late.
-  logic [15:0] round_limit;
-  logic [15:0] round_limit_tight;
+  // the ingress advance picks the tighter one, so that only a one-bit select is late. the
+  // tighter limit is the looser one plus one, so one compare of each floor gives both: o at
+  // least the looser limit, and o above it. only the low twelve bits of the limit go to the
+  // compares; the registered flags say whether a limit is negative (every offset is in reach),
+  // within twelve bits, and whether the tighter one wrapped to zero in the low twelve bits.
+  logic [15:0] round_limit_sum;
+  logic [15:0] tight_limit_sum;
+  logic [11:0] round_limit;
+  logic        limit_negative;
+  logic        limit_small;
+  logic        tight_negative;
+  logic        tight_small;
+  logic        tight_wrap;
   logic        round_seen;
   logic        round_tight;
   logic [15:0] written_limit;
   logic        written_above;
 
+  assign round_limit_sum = round + ~current_base - 16'd28;
+  assign tight_limit_sum = round + ~current_base - 16'd27;
+
   always_ff @(posedge clk) begin
-    round_limit <= round + ~current_base - 16'd28;
-    round_limit_tight <= round + ~current_base - 16'd27;
+    round_limit <= round_limit_sum[11:0];
+    limit_negative <= round_limit_sum[15];
+    limit_small <= round_limit_sum[15:12] == '0;
+    tight_negative <= tight_limit_sum[15];
+    tight_small <= tight_limit_sum[15:12] == '0;
+    tight_wrap <= round_limit_sum[11:0] == 12'hFFF;
     round_seen <= round[0];
   end
 
@@ -740,8 +773,8 @@ module bf_thread_ctl #(
   assign written_limit = written_offset - 16'd30;
   assign written_above = ~written_limit[15] & written_limit[14:12] != '0;
 
-  // plain ripple compares, far smaller than the adders that a relational operator maps to,
-  // run as two halves side by side so that the chain is six gates long
+  // plain ripple compare, far smaller than the adders that a relational operator maps to, run
+  // as two halves side by side so that the chain is six gates long
   function automatic logic at_least(input logic [11:0] value, input logic [11:0] limit);
     logic low;
     logic high;
@@ -760,8 +793,39 @@ module bf_thread_ctl #(
     return above | high & low;
   endfunction
 
-  function automatic logic in_reach(input logic [11:0] offset, input logic [15:0] limit);
-    return limit[15] | limit[14:12] == '0 & at_least(offset, limit[11:0]);
+  // floor against the round limit: bit 1 o >= limit, bit 0 o > limit, from three-bit groups
+  // combined once, so that the compare is four gates deep
+  function automatic logic [1:0] floor_compare(input logic [11:0] value, input logic [11:0] limit);
+    logic [11:0] greater;
+    logic [11:0] equal;
+    logic [3:0]  group_greater;
+    logic [3:0]  group_equal;
+    logic        above;
+
+    greater = value & ~limit;
+    equal = ~(value ^ limit);
+    for (int g = 0; g < 4; g++) begin
+      group_greater[g] = greater[3 * g + 2] | equal[3 * g + 2] & greater[3 * g + 1]
+        | equal[3 * g + 2] & equal[3 * g + 1] & greater[3 * g];
+      group_equal[g] = &equal[3 * g +: 3];
+    end
+    above = group_greater[3] | group_equal[3] & group_greater[2]
+      | group_equal[3] & group_equal[2] & group_greater[1]
+      | group_equal[3] & group_equal[2] & group_equal[1] & group_greater[0];
+    return {above | &group_equal, above};
+  endfunction
+
+  // the limits' flags in one word: {tight wrap, tight small, tight negative, small, negative}
+  logic [4:0] limit_flags;
+
+  assign limit_flags = {tight_wrap, tight_small, tight_negative, limit_small, limit_negative};
+
+  function automatic logic in_reach(input logic [11:0] offset, input logic tight, input logic [11:0] limit,
+                                    input logic [4:0] flags);
+    logic [1:0] order;
+
+    order = floor_compare(offset, limit);
+    return tight ? flags[2] | flags[3] & (flags[4] | order[0]) : flags[0] | flags[1] & order[1];
   endfunction
 
   logic [THREADS-1:0][DEPTH:0] thread_below;
@@ -769,10 +833,10 @@ module bf_thread_ctl #(
 
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
-      thread_below[t][0] = ~running[t] | (round_tight ? in_reach(slot_floor[t][0], round_limit_tight) : in_reach(slot_floor[t][0], round_limit));
+      thread_below[t][0] = ~running[t] | in_reach(slot_floor[t][0], round_tight, round_limit, limit_flags);
       thread_band[t][0] = running[t] & head_known[t] & ~written_limit[15] & (written_above | at_least(written_limit[11:0], slot_floor[t][0]));
       for (int i = 0; i < DEPTH; i++) begin
-        thread_below[t][i + 1] = ~flight_valid[t][i] | (round_tight ? in_reach(flight_floor[t][i], round_limit_tight) : in_reach(flight_floor[t][i], round_limit));
+        thread_below[t][i + 1] = ~flight_valid[t][i] | in_reach(flight_floor[t][i], round_tight, round_limit, limit_flags);
         thread_band[t][i + 1] = flight_valid[t][i] & ~written_limit[15] & (written_above | at_least(written_limit[11:0], flight_floor[t][i]));
       end
     end
@@ -892,11 +956,15 @@ module bf_thread_ctl #(
   logic uniform;
   logic sweep_uniform;
 
+  // taken pairwise, which is the same as every ready thread against the first, with the
+  // zone compares beside the ready decision instead of behind it
   always_comb begin
     uniform = 1'b1;
     for (int t = 0; t < THREADS; t++) begin
-      if (ready[t] && view_zone[t] != view_zone[first_thread]) begin
-        uniform = 1'b0;
+      for (int u = t + 1; u < THREADS; u++) begin
+        if (ready[t] && ready[u] && view_zone[t] != view_zone[u]) begin
+          uniform = 1'b0;
+        end
       end
     end
   end
@@ -1025,8 +1093,12 @@ module bf_thread_ctl #(
   end
 
   // errors and counters
-  logic       clear;
-  logic [2:0] events;
+  logic        clear;
+  logic [2:0]  events;
+  logic [31:0] emit_count_next;
+
+  // the count's increment does not wait for the late push, which only selects it
+  assign emit_count_next = emit_count + 32'd1;
 
   assign clear = errors_request != errors_ack & ~rst;
   assign events = {order_error, sweep_start & |(ready & ~view_ok), queue_drop};
@@ -1037,7 +1109,7 @@ module bf_thread_ctl #(
       emit_count <= '0;
     end else begin
       errors <= (errors & ~(clear ? errors_clear : 3'd0)) | events;
-      emit_count <= emit_count + 32'(queue_push);
+      emit_count <= queue_push ? emit_count_next : emit_count;
     end
   end
 
