@@ -476,6 +476,27 @@ def ring_focal():
     ]
 
 
+def ring_threads():
+    # three lines start together, so that thread 5's line set-up runs while threads 6 and 7 wait for
+    # theirs. thread 5's line goes up toward the array at the west edge and holds the floor; the
+    # other two start deeper at the east edge.
+    program = Program()
+    program.array(CENTRED)
+    program.diverging(0.0, 20.0)
+    program.weights(0, 0, random_weights(53))
+    program.line(5, 73, -32.0, 100.0, 0.0, -0.5, 40, 0, 7)
+    program.line(6, 74, 31.0, 100.0, 0.0, 0.5, 24, 56, 63)
+    program.line(7, 75, 31.0, 100.0, 0.0, 0.75, 24, 56, 63)
+    program.control(0xE0)
+    return [Phase(program.accesses, 0)], 0, [
+        "diverging wave from 20 units behind a 1-unit array. Thread 5 runs one line from",
+        "(-32, 100) going up toward the array by half a unit a point over channels 0 to 7;",
+        "threads 6 and 7 start at (31, 100), going down by 0.5 and 0.75, over channels 56 to 63.",
+        "Thread 5's line set-up runs while the other two wait for theirs, and its floor holds",
+        "ingress.",
+    ]
+
+
 def arbiter_stall():
     # three emissions of the same eight lines, renumbered, so that the testbench can hold the output in any of them
     programs = []
@@ -541,12 +562,13 @@ CASES = {
     "ring_upward": ring_upward,
     "ring_lateral": ring_lateral,
     "ring_focal": ring_focal,
+    "ring_threads": ring_threads,
     "out_shift": out_shift,
     "arbiter_stall": arbiter_stall,
     "line_start": line_start,
 }
 
-RING_CASES = ("ring_upward", "ring_lateral", "ring_focal")
+RING_CASES = ("ring_upward", "ring_lateral", "ring_focal", "ring_threads")
 
 
 # base rounds

@@ -1681,12 +1681,14 @@ module grumium_bf_tb;
   // a line whose delays fall, with the stream running a ring's length past the last word that the
   // line reads. with the output held, m_bf_tready stays low from before the pulse until ingress has
   // been held at the floor for 50 cycles.
-  // floor word of each held case's first point, from the reference model; the model's tests
-  // read these lines and compare them with the generated cases
+  // the lowest floor word of the first points of each held case's lines, from the reference model;
+  // the model's tests read these lines and compare them with the generated cases. in ring_threads
+  // the lowest is thread 5's, whose line set-up runs while threads 6 and 7 wait for theirs.
   function automatic int ring_first_floor(input string name);
     case (name)
       "ring_upward": return 40;
       "ring_lateral": return 25;
+      "ring_threads": return 41;
       default: return -1000;
     endcase
   endfunction
@@ -1752,7 +1754,7 @@ module grumium_bf_tb;
   end
 
   // the falling-line cases run after the weights case, since the bench has a run for each of twelve tests
-  string ring_cases [3] = '{"ring_upward", "ring_lateral", "ring_focal"};
+  string ring_cases [4] = '{"ring_upward", "ring_lateral", "ring_focal", "ring_threads"};
 
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1807,7 +1809,7 @@ module grumium_bf_tb;
         test_out_shift();
       end
       "out_shift": test_out_shift();
-      "ring_upward", "ring_lateral": test_falling_line(1'b1);
+      "ring_upward", "ring_lateral", "ring_threads": test_falling_line(1'b1);
       "ring_focal": test_falling_line(1'b0);
       "arbiter_stall": test_arbiter_stall();
       "line_start": test_line_start();
