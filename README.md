@@ -102,7 +102,7 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
   of 3, 4.745 taps per cycle at 6 lanes (5.041 at 7 and 6.282 at 8 in
   `tb/run_lanes.sh`). Its twelve runs include the repairs' tests: the
   falling-line cases after the weights case (`ring_upward`, `ring_lateral`,
-  `ring_focal`), the `OUT_SHIFT` write after the saturation case, the
+  `ring_focal`, `ring_threads`), the `OUT_SHIFT` write after the saturation case, the
   arbiter stall after the backpressure test and the line start after the
   pulses test, each also runnable alone by its name.
 - Scan: 16 chains of 1,089 to 1,090 flops with one lockup latch, stitched by
@@ -148,8 +148,13 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
 ### Verification notes
 
 - Mutants that survive: sign-off's mutants check on main's RTL (`--only
-  mutants`, its default draw, 523 s on 3 cores) catches 29 of 30 in all
-  and 20 of 20 in control logic. Its first run on the repaired RTL left
+  mutants`, its default draw, 432 s on 4 cores, commit 7136ac9) catches 29
+  of 30 in all and 20 of 20 in control logic. On commit ddcbbcb it left
+  `rtl/bf_thread_ctl.sv:431: u_thread_ctl.setup_wait[5] stuck at 0 in
+  '~setup_wait[u]'`: thread 5's line set-up takes its start point ORed with
+  that of a waiting thread 6 or 7, and no case started thread 5 beside them
+  at another start point. The held case `ring_threads` does, and fails on
+  that mutant (ingress held at round 70 against 71). Its first run on the repaired RTL left
   `rtl/bf_tx_delay.sv:352: u_tx_delay.source_near[6] stuck at 0 in
   'corner_a - source_near'`, which raises the floor bound by up to one
   word. The two-word guard band absorbs that, so no sample changes, but
