@@ -18,6 +18,7 @@ module bf_ingress #(
   output logic [15:0] round,
   output logic        advance,
   output logic [15:0] written,
+  output logic        written_step,
   output logic        aligned,
   output logic        order_error,
   output logic        floor_held,
@@ -207,8 +208,8 @@ module bf_ingress #(
     end
   end
 
-  // a round counts as written a cycle after the grant of its last beat
-  logic written_step;
+  // a round counts as written a cycle after the grant of its last beat; the step goes to the thread
+  // unit too, which takes its written limit a cycle ahead
 
   always_ff @(posedge clk) begin
     if (rst) begin

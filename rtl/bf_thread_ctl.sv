@@ -30,6 +30,7 @@ module bf_thread_ctl #(
   input  logic [15:0]              round,
   input  logic                     advance,
   input  logic [15:0]              written,
+  input  logic                     written_stepping,
   input  logic                     order_error,
   input  logic                     floor_held,
   output logic                     floor_ok,
@@ -770,7 +771,24 @@ module bf_thread_ctl #(
   end
 
   assign round_tight = advance | round[0] != round_seen;
-  assign written_limit = written_offset - 16'd30;
+
+  // the written side is registered too: the limit of the next cycle is taken from ingress's next
+  // written count (cleared by reset, stepped by its registered step) and from each base that can be
+  // current in the next cycle, so that only the late base select comes before the register
+  logic [15:0] written_count_next;
+
+  assign written_count_next = rst ? 16'd0 : written + 16'(written_stepping);
+
+  always_ff @(posedge clk) begin
+    if (!rst && queue_push && !shift_valid) begin
+      written_limit <= written_count_next - emit_base - 16'd30;
+    end else if (!rst && finish) begin
+      written_limit <= written_count_next - pending_base - 16'd30;
+    end else begin
+      written_limit <= written_count_next - current_base - 16'd30;
+    end
+  end
+
   assign written_above = ~written_limit[15] & written_limit[14:12] != '0;
 
   // plain ripple compare, far smaller than the adders that a relational operator maps to, run

@@ -245,6 +245,7 @@ module grumium_bf #(
   logic [15:0] round;
   logic        advance;
   logic [15:0] written;
+  logic        written_step;
   logic        order_error;
   logic        floor_held;
   logic        emit_valid;
@@ -275,6 +276,7 @@ module grumium_bf #(
     .round           (round),
     .advance         (advance),
     .written         (written),
+    .written_step    (written_step),
     .aligned         (aligned),
     .order_error     (order_error),
     .floor_held      (floor_held),
@@ -381,6 +383,7 @@ module grumium_bf #(
     .round                  (round),
     .advance                (advance),
     .written                (written),
+    .written_stepping       (written_step),
     .order_error            (order_error),
     .floor_held             (floor_held),
     .floor_ok               (floor_ok),

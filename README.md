@@ -161,7 +161,7 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
   ingress is held one round later. The held falling-line cases therefore
   check the round at which ingress stops, and the mutant now fails there
   (round 71 against 70 in `ring_upward`). The one survivor left,
-  `rtl/grumium_bf.sv:564: bit 13 of 'lane_base_q[stage - 1]' inverted` (the
+  `rtl/grumium_bf.sv:567: bit 13 of 'lane_base_q[stage - 1]' inverted` (the
   copy from stage 3 to stage 4 of the base delay line), cannot change a
   port, and `make mutant-proofs` proves it under one assumption. Release 1.0's draw also left `u_tx_delay.third_last`
   inverted, which the workload run now catches because results are taken
