@@ -380,23 +380,37 @@ module bf_tx_delay (
   assign aperture_gap = larger(larger(gap_low, gap_high), 18'sd0);
 
   // second squarer: z low usable in phase 4, source x gap in 1, source z gap in 2, aperture gap in 3
+  // the operand is held twice: bound_operand feeds the two squares (its low byte the low one, its
+  // high byte the high one) and an inverted copy feeds the byte product, so that each register
+  // drives one product and can sit beside it. the copy is stored inverted so that synthesis keeps
+  // it apart from the operand.
+  logic [15:0] bound_operand_next;
   logic [15:0] bound_operand;
+  logic [15:0] bound_operand_n;
+  logic [15:0] bound_cross_operand;
   logic [15:0] bound_low_square;
   logic [15:0] bound_byte_product;
   logic [15:0] bound_high_square;
   logic [31:0] bound_square;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     case (1'b1)
-      phase[1]: bound_operand <= pz < first_end_pz ? pz : first_end_pz;
-      phase[3], phase[4]: bound_operand <= source_gap[17:16] != '0 ? 16'hFFFF : source_gap[15:0];
-      default: bound_operand <= aperture_gap[17:16] != '0 ? 16'hFFFF : aperture_gap[15:0];
+      phase[1]: bound_operand_next = pz < first_end_pz ? pz : first_end_pz;
+      phase[3], phase[4]: bound_operand_next = source_gap[17:16] != '0 ? 16'hFFFF : source_gap[15:0];
+      default: bound_operand_next = aperture_gap[17:16] != '0 ? 16'hFFFF : aperture_gap[15:0];
     endcase
   end
 
   always_ff @(posedge clk) begin
+    bound_operand <= bound_operand_next;
+    bound_operand_n <= ~bound_operand_next;
+  end
+
+  assign bound_cross_operand = ~bound_operand_n;
+
+  always_ff @(posedge clk) begin
     bound_low_square <= bound_operand[7:0] * bound_operand[7:0];
-    bound_byte_product <= bound_operand[7:0] * bound_operand[15:8];
+    bound_byte_product <= bound_cross_operand[7:0] * bound_cross_operand[15:8];
     bound_high_square <= bound_operand[15:8] * bound_operand[15:8];
     bound_square <= 32'(bound_low_square) + {7'd0, bound_byte_product, 9'd0} + {bound_high_square, 16'd0};
   end
