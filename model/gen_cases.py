@@ -476,6 +476,23 @@ def ring_focal():
     ]
 
 
+def ring_edge():
+    # ring_upward's line started 1.5 units deeper, where the first point's floor bound (2,622
+    # sixteenths of a unit in the model) lies two sixteenths below a word edge, so that a small
+    # error in a square of the bound moves the floor word and the held round
+    program = Program()
+    program.array(CENTRED)
+    program.diverging(0.0, 20.0)
+    program.weights(0, 0, random_weights(54))
+    program.line(0, 76, 0.0, 101.5, 0.0, -0.5, 40, 28, 35)
+    program.control(0x01)
+    return [Phase(program.accesses, 0)], 0, [
+        "diverging wave from 20 units behind a 1-unit array, one line from z = 101.5 going up",
+        "toward the array by half a unit a point, channels 28 to 35. The first point's floor",
+        "bound lies two sixteenths of a unit below a word edge.",
+    ]
+
+
 def ring_threads():
     # three lines start together, so that thread 5's line set-up runs while threads 6 and 7 wait for
     # theirs. thread 5's line goes up toward the array at the west edge and holds the floor; the
@@ -563,12 +580,13 @@ CASES = {
     "ring_lateral": ring_lateral,
     "ring_focal": ring_focal,
     "ring_threads": ring_threads,
+    "ring_edge": ring_edge,
     "out_shift": out_shift,
     "arbiter_stall": arbiter_stall,
     "line_start": line_start,
 }
 
-RING_CASES = ("ring_upward", "ring_lateral", "ring_focal", "ring_threads")
+RING_CASES = ("ring_upward", "ring_lateral", "ring_focal", "ring_threads", "ring_edge")
 
 
 # base rounds

@@ -457,7 +457,7 @@ def test_held_ring_cases_name_their_first_floor():
     # point's floor word, and the testbench expects ingress to stop one round past it plus 29
     bench = open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "grumium_bf_tb.sv")).read()
     named = dict((name, int(word)) for name, word in re.findall(r'"(ring_\w+)": return (\d+);', bench))
-    assert set(named) == {"ring_upward", "ring_lateral", "ring_threads"}
+    assert set(named) == {"ring_upward", "ring_lateral", "ring_threads", "ring_edge"}
     for name, word in named.items():
         case, result, notes = gen_cases.build(name)
         # the lowest first-point floor of the lines holds ingress

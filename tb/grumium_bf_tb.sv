@@ -1689,6 +1689,7 @@ module grumium_bf_tb;
       "ring_upward": return 40;
       "ring_lateral": return 25;
       "ring_threads": return 41;
+      "ring_edge": return 40;
       default: return -1000;
     endcase
   endfunction
@@ -1754,7 +1755,7 @@ module grumium_bf_tb;
   end
 
   // the falling-line cases run after the weights case, since the bench has a run for each of twelve tests
-  string ring_cases [4] = '{"ring_upward", "ring_lateral", "ring_focal", "ring_threads"};
+  string ring_cases [5] = '{"ring_upward", "ring_lateral", "ring_focal", "ring_threads", "ring_edge"};
 
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1809,7 +1810,7 @@ module grumium_bf_tb;
         test_out_shift();
       end
       "out_shift": test_out_shift();
-      "ring_upward", "ring_lateral", "ring_threads": test_falling_line(1'b1);
+      "ring_upward", "ring_lateral", "ring_threads", "ring_edge": test_falling_line(1'b1);
       "ring_focal": test_falling_line(1'b0);
       "arbiter_stall": test_arbiter_stall();
       "line_start": test_line_start();

@@ -102,7 +102,7 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
   of 3, 4.745 taps per cycle at 6 lanes (5.041 at 7 and 6.282 at 8 in
   `tb/run_lanes.sh`). Its twelve runs include the repairs' tests: the
   falling-line cases after the weights case (`ring_upward`, `ring_lateral`,
-  `ring_focal`, `ring_threads`), the `OUT_SHIFT` write after the saturation case, the
+  `ring_focal`, `ring_threads`, `ring_edge`), the `OUT_SHIFT` write after the saturation case, the
   arbiter stall after the backpressure test and the line start after the
   pulses test, each also runnable alone by its name.
 - Scan: 16 chains of 1,089 to 1,090 flops with one lockup latch, stitched by
@@ -154,7 +154,14 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
   '~setup_wait[u]'`: thread 5's line set-up takes its start point ORed with
   that of a waiting thread 6 or 7, and no case started thread 5 beside them
   at another start point. The held case `ring_threads` does, and fails on
-  that mutant (ingress held at round 70 against 71). Its first run on the repaired RTL left
+  that mutant (ingress held at round 70 against 71). On commit 6701a31,
+  where `bound_operand` feeds only the two squares, the draw left
+  `rtl/bf_tx_delay.sv:404: u_tx_delay.bound_operand[2] inverted` (pin Q):
+  bit 2 reaches the low square alone and moves the floor bound by well
+  under a word, so no held case saw it. `ring_edge` starts `ring_upward`'s
+  line 1.5 units deeper, where the first point's bound lies two sixteenths
+  of a unit below a word edge, and fails on that mutant (round 71 against
+  70). Its first run on the repaired RTL left
   `rtl/bf_tx_delay.sv:352: u_tx_delay.source_near[6] stuck at 0 in
   'corner_a - source_near'`, which raises the floor bound by up to one
   word. The two-word guard band absorbs that, so no sample changes, but
