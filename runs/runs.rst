@@ -175,6 +175,19 @@ trial 2    7d1cd26    global route,     -85.6        -25.7     -26.1      0     
                       first                                                                      51.6% at
                       round 1,          -127.2       -2.56     -1.0                              floorplan
                       stopped
+run 18     RTL        tree              -46.7        -0.22     +7.6       n/a       n/a          98,899     ``run18.rst``
+attempt 1  ddcbbcb    global route,     -72.1        -22.3     -15.2      0         n/a          cells
+                      first
+                      round 1           -70.2        -3.84     -3.4
+                      round 2,          -59.4        -4.96     -4.0       0
+                      stopped in
+                      detailed route
+run 18     RTL        tree              -28.1        -0.11     +9.6       n/a       n/a          99,287     ``run18.rst``
+attempt 2  ea53aab    global route,     -50.1        -18.2     -8.8       0         n/a          cells,
+                      first                                                                      51.7% at
+                      round 1           -57.7        -2.59     +8.8                              floorplan
+                      round 2,          -54.3        -1.06     -17.5      0
+                      stopped
 =========  =========  ================  ===========  ========  =========  ========  ===========  =========  ===========================
 
 Timing is at SS in ``func`` with 5% derates and 27 ps uncertainty, with

@@ -1,0 +1,112 @@
+Run 18: the repaired RTL toward layout
+=======================================
+
+Run 18 takes the repaired RTL of release 1.0 (``runs/run17_trial.rst``)
+through the flow in ``build/flow``: stages on four threads, global and
+detailed routing on 12. Its first attempt was started as the full sign-off
+(``make signoff``) and stopped in the detailed router's first iteration;
+its second attempt runs the same flow on the RTL that the first one
+changed.
+
+Attempt 1: RTL of commit ddcbbcb
+--------------------------------
+
+Commit ddcbbcb reworks the thread unit's paths that ended trial 2, each with
+the same result in every cycle (the bench's input and output handshakes are
+equal cycle by cycle to the previous RTL's in all twelve runs at LANES 6):
+the floor compare against the round limit (one compare of each floor gives
+both rooms, four gates deep), the sweep's one-zone test (pairwise), the
+emission count (the push only selects the increment) and the set-up
+engine's start point (a one-hot and-or). Synthesis gave 98,899 cells
+(trial 2: 99,147).
+
+.. code-block:: text
+
+   stage                       attempt 1 (ddcbbcb)                 trial 2 (7d1cd26)
+   placement                   +0.1 ps, hold -8.5 ps               +0.2 ps, hold -8.6 ps
+   tree                        -46.7 ps, TNS -0.22 ns,             -52.2 ps, TNS -0.47 ns,
+                               hold +7.6 ps                        hold +9.5 ps
+   global route, first         -72.1 ps, TNS -22.3 ns,             -85.6 ps, TNS -25.7 ns,
+                               hold -15.2 ps, no overflow          hold -26.1 ps, no overflow
+   global route, round 1       -70.2 ps, TNS -3.84 ns,             -127.2 ps, TNS -2.56 ns,
+                               hold -3.4 ps, 2,957 hold buffers    hold -1.0 ps
+   global route, round 2       -59.4 ps, TNS -4.96 ns,             not run
+                               hold -4.0 ps, 270 hold buffers
+
+The floor compare into ingress readiness, trial 2's worst path, left the
+lists. The worst path of each step moved:
+
+.. code-block:: text
+
+   tree, first route    u_ingress.written[1] -> u_thread_ctl.floor_branch/D       -46.7, -72.1 ps
+   round 1              s_echo_tvalid (input) -> u_ingress.beat_channel[3]/D      -70.2 ps
+                        u_tx_delay.phase[2] -> u_tx_delay.a_below[16]/D           -49.6 ps
+   round 2              u_thread_ctl.candidate_group[2] -> flight_floor[67]/D     -59.4 ps
+
+On the tree the floor-branch path runs from ingress's written count through
+the subtraction of the current base and of 30, a compare of every point
+floor and an OR of them (733 ps of data path), with ingress's clock 76 ps
+later than the thread unit's. Round 2's worst path is the issue decision:
+the candidate's group and zone against the weight unit's window tags and
+back as ``go``, then through a buffer whose 120 ps wire reaches the point
+floor queue. Its launch register sits 91 ps later on the thread unit's tree
+than the capture register (one leaf of the 4,067-sink tree with a 77 ps
+leaf net). Of the 147 endpoints below 0 after round 2, 37 are the thread
+unit's point floor queue, 16 the second squarer's operand, 17 ingress's
+beat registers. Round 2 ended with a larger total than round 1, so the
+rounds were not converging; the run was stopped in the detailed router's
+first iteration.
+
+Fix in commit ea53aab: the written limit (written - base - 30) is a
+register, loaded a cycle ahead from ingress's next written count (its
+registered step is a new port) and from each base that the next cycle can
+have, so only the late base select comes before the register. The bench's
+handshakes are again equal cycle by cycle in all twelve runs, and a
+simulation-only check of the register against the combinational limit held
+through six runs. Synthesis: 99,287 cells.
+
+Attempt 2: RTL of commit ea53aab
+--------------------------------
+
+.. code-block:: text
+
+   stage                       attempt 2 (ea53aab)                 attempt 1 (ddcbbcb)
+   synthesis                   99,287 cells                        98,899 cells
+   placement                   0.0 ps, hold -8.7 ps                +0.1 ps, hold -8.5 ps
+   tree                        -28.1 ps, TNS -0.11 ns,             -46.7 ps, TNS -0.22 ns,
+                               hold +9.6 ps                        hold +7.6 ps
+   global route, first         -50.1 ps, TNS -18.2 ns,             -72.1 ps, TNS -22.3 ns,
+                               hold -8.8 ps, no overflow           hold -15.2 ps
+   global route, round 1       -57.7 ps, TNS -2.59 ns,             -70.2 ps, TNS -3.84 ns
+                               hold +8.8 ps
+   global route, round 2       -54.3 ps, TNS -1.06 ns,             -59.4 ps, TNS -4.96 ns
+                               hold -17.5 ps, no overflow
+
+The floor branch and the issue decision left the lists, and the total fell
+with each round. What stays is the transmit unit, and above all its second
+squarer. After round 2, 43 endpoints are below 0 (``-format end`` on the
+round's own parasitics): 13 are the second squarer's three products, 6
+the result floor, 4 the root's input sum, and the rest the echo stream's
+and the output stream's port registers (8 and 5). The worst path runs
+from ``u_tx_delay.bound_operand[11]`` (round 1):
+
+.. code-block:: text
+
+   launch clock      532.2 ps, behind a leaf net split at the tree stage (max_length17057)
+   capture clock     449.3 ps (bound_high_square[15]), 44.0 ps reconvergence credit
+   data path         845.9 ps: two buffers for the operand's fanout, then a 154 ps wire to
+                     the first product gate, then 17 gates of the product
+
+The worst hold at round 2 is the same register as a capture point: its
+late clock leaves ``u_tx_delay.first_end_pz[5]`` to ``bound_operand[5]``
+at -17.5 ps (FF). Moving the operand's clock up the tree was looked at on
+the tree database: it launches 42.7 ps after the clk mean there, but the
+paths into it have only 25.6 ps of setup slack, so a move trades one side
+for the other. The phase register ``u_tx_delay.phase[3]`` (535.7 ps, 80 ps
+after the clk mean) launches the result-floor and root-sum paths (-10.7
+and -21.7 ps).
+
+Fix in the RTL (commit below): the operand is held twice, the second copy
+inverted so that synthesis keeps it apart; ``bound_operand`` feeds the two
+squares and the copy the byte product, so that each register drives one
+product. Synthesis: 99,451 cells.

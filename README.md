@@ -24,13 +24,16 @@ emission now takes `CTRL.OUT_SHIFT` with its pulse, the ring floor covers
 every point that a running line can still issue, and two RTL assertions no
 longer fire on legal input (the bank arbiter's age order after a long
 output stall, and the floor-wait bound at a line start). The first two
-change the netlist (99,147 cells after synthesis against 88,015), so
-main's RTL is not laid out or signed off yet, and the figures below are
-release 1.0's. At the frozen outline main's netlist fills 51.6% of the
-core at the floorplan, a miss of the 48% target (Open). The functional
-sign-off checks pass on main (bench 16 of
-16, coverage 3 of 3, mutants 29 of 30 and 20 of 20 in control logic). A trial of the flow on main's RTL is
-recorded in `runs/run17_trial.rst`.
+change the netlist (99,451 cells after synthesis at commit 6701a31 against
+release 1.0's 88,015), so main's RTL is not signed off yet, and the figures
+below are release 1.0's. Run 18 (`runs/run18.rst`) is taking main's RTL
+through the flow; its attempts so far reached global routing and were
+stopped there or in the detailed router's first iteration, and each changed
+the RTL's longest paths with the same result in every cycle. At the frozen
+outline main's netlist fills 51.7% of the core at the floorplan, a miss of
+the 48% target (Open). The functional sign-off checks pass on main (bench
+16 of 16, coverage 3 of 3, mutants 29 of 30 and 20 of 20 in control
+logic). The trials before run 18 are in `runs/run17_trial.rst`.
 
 Release 1.0 is signed off. The release run (`runs/release.rst`), one
 uninterrupted `make signoff SIGNOFF_ARGS=--record` on a fresh clone of
@@ -120,14 +123,13 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
 
 ### Open
 
-- Layout and sign-off of main's RTL (the repairs of release 1.0). The
-  trials in `runs/run17_trial.rst` are the starting point: on the present
-  RTL the tree reads -52.2 ps, led by the transmit unit's second squarer,
-  whose operand register launches 155 ps later on the tree than its
-  product registers. Global routing reads -85.6 ps, then -127.2 ps after
-  one repair round (TNS -2.56 ns), led by the floor compare into ingress.
-- Utilization, a listed miss: the repairs grow the netlist to 15,093 um2 of
-  cells, 51.6% of the frozen core at the floorplan against the 48% target
+- Layout and sign-off of main's RTL (the repairs of release 1.0). Run 18
+  (`runs/run18.rst`) has not routed it yet: its second attempt (RTL
+  ea53aab) read -54.3 ps (TNS -1.06 ns) after two global-route repair
+  rounds, led by the transmit unit's second squarer, which commit 6701a31
+  then split. Each attempt's worst paths are recorded with their cause.
+- Utilization, a listed miss: the repairs grow the netlist to about 15,100
+  um2 of cells, 51.7% of the frozen core at the floorplan against the 48% target
   (47% to 49%). The outline is frozen and the die area is a locked goal, so
   the logic has to shrink by about 1,100 um2. The floorplan target check
   fails the item on main, and CI's step passes only while the failing items
@@ -296,7 +298,7 @@ It repeated run 16 exactly, stage reports included, so each figure is run
 | AXI4-Lite clock | 562.5 MHz, synchronous | timed together with `clk`; the clocks check passes (port registers of both clocks within the bar) | release run, bb29592 (as run 16) |
 | throughput | 0.65 taps per lane-cycle (5.2 at 8 lanes) on the workload defined in the specification (section Sizing and throughput) | 4.745 taps per cycle at 6 lanes, 0.79 per lane, on that workload; on main 4.745 at 6 lanes (0.79), 5.041 at 7 (0.72) and 6.282 at 8 (0.79) | bench `+test=workload`; sign-off goals, release run, bb29592 (as run 16); main's RTL of commit 205ff93, bench and `tb/run_lanes.sh` |
 | size | about 50,000 instances | 88,006 cells after synthesis (arrays mapped word by word); 99,563 cells placed and 15,225 um2 of cells at sign-off, 52.4% with the macros | release run, bb29592 (as run 16) |
-| outline | 1.6:1, long side east-west, 48% | frozen core 257.796 x 160.92 um, 1.602:1, 48.1% at the floorplan; 51.9% after routing (own utilization report). Main's RTL: 51.6% at the floorplan, missed | release run, bb29592 (as run 16) (outline of commit 2a57476); main, CI target check at commit 6a97f26 |
+| outline | 1.6:1, long side east-west, 48% | frozen core 257.796 x 160.92 um, 1.602:1, 48.1% at the floorplan; 51.9% after routing (own utilization report). Main's RTL: 51.7% at the floorplan (15,142 um2 of cells), missed | release run, bb29592 (as run 16) (outline of commit 2a57476); main, target check on run 18's third attempt, commit 6701a31 |
 | pins | echo west, output east, AXI4-Lite and pulse south | 251 pins on their planned edges and layers (view test on the abstract LEF) | release run, bb29592 (as run 16) |
 | SLVT share | at most 25% of cells | 1.67% of 99,563 cells (own check on the final database) | release run, bb29592 (as run 16) |
 | routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply straps on M8 and M9; detailed routing to no violation in seven iterations, both ECO router passes clean; routing, drc and lvs pass | release run, bb29592 (as run 16) |
