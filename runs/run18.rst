@@ -106,7 +106,7 @@ for the other. The phase register ``u_tx_delay.phase[3]`` (535.7 ps, 80 ps
 after the clk mean) launches the result-floor and root-sum paths (-10.7
 and -21.7 ps).
 
-Fix in the RTL (commit below): the operand is held twice, the second copy
+Fix in commit 6701a31: the operand is held twice, the second copy
 inverted so that synthesis keeps it apart; ``bound_operand`` feeds the two
 squares and the copy the byte product, so that each register drives one
 product. Synthesis: 99,451 cells.
