@@ -110,3 +110,67 @@ Fix in commit 6701a31: the operand is held twice, the second copy
 inverted so that synthesis keeps it apart; ``bound_operand`` feeds the two
 squares and the copy the byte product, so that each register drives one
 product. Synthesis: 99,451 cells.
+
+Attempt 3: RTL of commit 6701a31
+--------------------------------
+
+.. code-block:: text
+
+   stage                       attempt 3 (6701a31)                 attempt 2 (ea53aab)
+   synthesis                   99,451 cells                        99,287 cells
+   placement                   +0.4 ps                             0.0 ps, hold -8.7 ps
+   tree                        -9.5 ps, TNS -0.17 ns,              -28.1 ps, TNS -0.11 ns,
+                               hold +6.8 ps                        hold +9.6 ps
+   global route, first         -88.6 ps, TNS -32.5 ns,             -50.1 ps, TNS -18.2 ns,
+                               hold -48.5 ps                       hold -8.8 ps
+   global route, round 1       -74.8 ps, TNS -9.93 ns,             -57.7 ps, TNS -2.59 ns,
+                               hold -5.7 ps                        hold +8.8 ps
+   global route, round 2       -63.8 ps, TNS -1.29 ns,             -54.3 ps, TNS -1.06 ns,
+                               hold -5.6 ps, stopped               hold -17.5 ps
+
+The tree was the best of the run (-9.5 ps), but global routing was not:
+the placement differs from attempt 2's, and the worst paths moved again,
+to the weight unit's tags into the thread unit's issue (-88.6 ps, first
+route), a configuration register into the transmit unit (``u_regs.pitch[0]``
+to ``u_tx_delay.last_high[13]``, -74.8 ps, round 1) and the second square's
+sum (round 2). After round 2, 39 endpoints are below 0: 21 are ingress's
+write queue (from ``u_ingress.wr_bank[1]``, up to -17.2 ps), 5 the second
+square's sum, and the rest single paths in the transmit and thread units.
+The worst:
+
+.. code-block:: text
+
+   u_tx_delay.bound_byte_product[1] -> u_tx_delay.bound_square[29]/D     -56.9 ps (-63.8 in the report)
+   launch clock    648.0 ps, the last buffer a leaf split of the tree stage (wire17123)
+   capture clock   487.1 ps, 49.3 ps reconvergence credit
+   data path       770.7 ps: the three-term 32-bit sum
+
+Cause across the attempts. On attempt 3's tree database, 740 of the 17,846
+``clk`` register clock pins hang behind the 132 buffers that the tree
+stage's leaf rule puts in series on leaf nets reaching over 40 um (the
+``rsz::repair_net_cmd`` call in ``flow/cts.tcl``). Their clock arrives at
+521.9 ps on average and at up to 649.2 ps, where no other register pin
+arrives later than 538.0 ps (mean 492.7 ps). The transmit unit's worst
+paths traced here launched from such pins in every attempt and in trial 2
+(``max_length17192``, ``max_length17057``, ``wire17123``; trial 2's
+``max_length17329``), and which registers land behind one changes with
+the placement. The leaf rule exists for the clock-pin slew limit at TT
+(``runs/cts_run12_trials.rst``). The next step is a split that keeps the
+depth: a second leaf buffer on the leaf's parent net, taking the far
+sinks, as the tree stage already does for late port registers, in place of
+a buffer in series.
+
+.. image:: run18_groute.png
+
+*Attempt 3's database after the second global-route round (``make
+floorplan-picture FLOORPLAN_PICTURE_DB=build/flow/groute.odb``), cells
+coloured by unit.* The transmit unit (violet) lies in two parts at the
+south-west and the south-east corners, about 150 um apart, and the thread
+unit (red) fills the channels between the banks and reaches the north and
+east edges. The second squarer's operand and its products, and the
+transmit unit's clock leaves, span that distance, and a leaf net whose
+sinks lie far apart is what the tree stage's leaf rule splits. Keeping the transmit
+unit in one region is the other change that the next attempt needs.
+
+Not run: detailed routing, the ECO, extraction, sign-off and the own
+checks on any layout of the repaired RTL.

@@ -188,6 +188,12 @@ attempt 2  ea53aab    global route,     -50.1        -18.2     -8.8       0     
                       round 1           -57.7        -2.59     +8.8                              floorplan
                       round 2,          -54.3        -1.06     -17.5      0
                       stopped
+run 18     RTL        tree              -9.5         -0.17     +6.8       n/a       n/a          99,451     ``run18.rst``
+attempt 3  6701a31    global route,     -88.6        -32.5     -48.5      0         n/a          cells,
+                      first                                                                      51.7% at
+                      round 1           -74.8        -9.93     -5.7                              floorplan
+                      round 2,          -63.8        -1.29     -5.6       0
+                      stopped
 =========  =========  ================  ===========  ========  =========  ========  ===========  =========  ===========================
 
 Timing is at SS in ``func`` with 5% derates and 27 ps uncertainty, with

@@ -124,10 +124,16 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
 ### Open
 
 - Layout and sign-off of main's RTL (the repairs of release 1.0). Run 18
-  (`runs/run18.rst`) has not routed it yet: its second attempt (RTL
-  ea53aab) read -54.3 ps (TNS -1.06 ns) after two global-route repair
-  rounds, led by the transmit unit's second squarer, which commit 6701a31
-  then split. Each attempt's worst paths are recorded with their cause.
+  (`runs/run18.rst`) has not routed it yet. After two global-route repair
+  rounds its attempts read -59.4 ps (TNS -4.96 ns, RTL ddcbbcb), -54.3 ps
+  (-1.06 ns, ea53aab) and -63.8 ps (-1.29 ns, 6701a31), with no overflow;
+  each changed the worst paths, with the same result in every cycle, and
+  the worst moved on. Two causes run through all three: the tree stage's
+  leaf rule puts buffers in series on 132 long leaf nets, and the 740
+  register clock pins behind them arrive up to 111 ps later than any
+  other, and the transmit unit is placed in two parts about 150 um apart.
+  The next attempt splits long leaves with a second leaf buffer on the
+  parent net and keeps the transmit unit in one region.
 - Utilization, a listed miss: the repairs grow the netlist to about 15,100
   um2 of cells, 51.7% of the frozen core at the floorplan against the 48% target
   (47% to 49%). The outline is frozen and the die area is a locked goal, so
@@ -150,7 +156,7 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
 ### Verification notes
 
 - Mutants that survive: sign-off's mutants check on main's RTL (`--only
-  mutants`, its default draw, 432 s on 4 cores, commit 7136ac9) catches 29
+  mutants`, its default draw, 473 s on 3 cores, commit 2fbaab7) catches 29
   of 30 in all and 20 of 20 in control logic. On commit ddcbbcb it left
   `rtl/bf_thread_ctl.sv:431: u_thread_ctl.setup_wait[5] stuck at 0 in
   '~setup_wait[u]'`: thread 5's line set-up takes its start point ORed with
