@@ -142,8 +142,9 @@ detailed_placement
 # The builder leaves some leaf nets of gated trees up to 120 um long (lane
 # gates, u_adder_tree, u_tx_delay), whose clock pins then exceed 60 ps of
 # slew at TT. Only nets that drive clock pins of registers and SRAMs alone
-# are buffered, so the trunks keep their balance.
+# are split, so the trunks keep their balance.
 set leaf_reach 40.0
+set long_leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -166,9 +167,100 @@ foreach net [$block getNets] {
     set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
   }
   if {$reach > $leaf_reach * $dbu} {
-    rsz::repair_net_cmd [sta::find_net [$net getName]] [sta::distance_ui_sta 45] 0 0
+    lappend long_leaves $net
   }
 }
+
+# A long leaf driven by a buffer is split beside itself: a second buffer on
+# the same parent net takes the sinks of one half, cut across the leaf's
+# longer side, and each half's buffer stands at its sinks' centre, so that no
+# sink gets a level more than its neighbours. In run 18 the repair in series
+# left 740 register pins behind 132 buffers, up to 111 ps later than any other
+# pin. Halves that still reach too far are split again; a leaf whose driver
+# is no buffer is repaired in series as before.
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  return $sinks
+}
+proc leaf_reach_of {driver sinks} {
+  lassign [$driver getAvgXY] found dx dy
+  set reach 0
+  foreach sink $sinks {
+    set reach [expr {max($reach, abs([lindex $sink 1] - $dx) + abs([lindex $sink 2] - $dy))}]
+  }
+  return $reach
+}
+proc place_at_centre {inst sinks} {
+  set sx 0.0
+  set sy 0.0
+  foreach sink $sinks {
+    set sx [expr {$sx + [lindex $sink 1]}]
+    set sy [expr {$sy + [lindex $sink 2]}]
+  }
+  set n [llength $sinks]
+  $inst setLocation [expr {round($sx / $n)}] [expr {round($sy / $n)}]
+  $inst setPlacementStatus PLACED
+}
+set leaf_splits 0
+set leaf_series 0
+set pending $long_leaves
+for {set pass 0} {$pass < 4 && [llength $pending] > 0} {incr pass} {
+  set next {}
+  foreach net $pending {
+    set driver [$net getFirstOutput]
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+      if {$pass == 0} {
+        rsz::repair_net_cmd [sta::find_net [$net getName]] [sta::distance_ui_sta 45] 0 0
+        incr leaf_series
+      }
+      continue
+    }
+    set sinks [leaf_sinks $net]
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sinks [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set first [lrange $sinks 0 [expr {$half - 1}]]
+    set second [lrange $sinks $half end]
+    set parent [[$driver_inst findITerm A] getNet]
+    set leaf_net [odb::dbNet_create $block leaf_split_net_$leaf_splits]
+    $leaf_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$driver_inst getMaster] leaf_split_$leaf_splits]
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf_net
+    foreach sink $second {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    place_at_centre $buffer $second
+    place_at_centre $driver_inst $first
+    incr leaf_splits
+    foreach {part inst} [list $net $driver_inst $leaf_net $buffer] {
+      if {[leaf_reach_of [$inst findITerm Y] [leaf_sinks $part]] > $leaf_reach * $dbu} {
+        lappend next $part
+      }
+    }
+  }
+  set pending $next
+  join_bands $block cts
+  detailed_placement
+}
+puts "cts: long leaves split beside themselves $leaf_splits times, $leaf_series repaired in series, [llength $pending] still over $leaf_reach um"
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # late port registers

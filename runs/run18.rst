@@ -172,5 +172,63 @@ transmit unit's clock leaves, span that distance, and a leaf net whose
 sinks lie far apart is what the tree stage's leaf rule splits. Keeping the transmit
 unit in one region is the other change that the next attempt needs.
 
+Tree trial: long leaves split beside themselves
+-----------------------------------------------
+
+On attempt 3's stitched database the tree stage was run again with the
+leaf rule changed (``flow/cts.tcl``): a long leaf driven by a buffer gets a
+second buffer on the same parent net, which takes the sinks of one half of
+the leaf (cut across its longer side), and each half's buffer is placed at
+its sinks' centre; halves still over 40 um are split again, up to four
+passes, and a leaf whose driver is no buffer is repaired in series as
+before. Measured on the two tree databases (SS for the arrivals and the
+timing, TT Liberty for the slew, placement parasitics with clock wires on
+M5):
+
+.. code-block:: text
+
+                                   series buffers (attempt 3)    split beside (trial)
+   long leaves                     132 buffers in series         115 splits, 0 in series,
+                                                                 1 leaf still over 40 um
+   clk register pins behind a      740, mean 521.9 ps,           5, mean 590.1 ps (behind 4
+   series buffer                   max 649.2 ps                  wire buffers that the leaf
+                                                                 rule did not make)
+   all other clk register pins     17,106, mean 492.7 ps,        17,841, mean 494.1 ps,
+                                   max 538.0 ps                  max 583.8 ps
+   port registers > 44.4 ps        0 of 215                      0 of 215
+   from the clk mean
+   TT clock-pin slew               0 of 18,700 over 60 ps,       0 of 18,700 over 60 ps,
+                                   at most 54.4 ps               at most 54.4 ps
+   setup, after the stage's repair -9.5 ps, TNS -0.17 ns         -3.5 ps, TNS -0.04 ns
+   hold                            +6.8 ps                       +6.8 ps
+
+The latest register clock comes 65 ps earlier (583.8 or 592.4 against
+649.2 ps), though the latest of the pins that were not behind a series
+buffer rose by 46 ps, since the added buffers load the parent nets.
+
+Global routing then ran on the trial's tree (same placement as attempt 3,
+flow as committed with the leaf split):
+
+.. code-block:: text
+
+   stage                       leaf split (trial)                  attempt 3
+   global route, first         -80.9 ps, TNS -19.5 ns,             -88.6 ps, TNS -32.5 ns,
+                               hold -12.8 ps                       hold -48.5 ps
+   global route, round 1       -36.8 ps, TNS -2.86 ns,             -74.8 ps, TNS -9.93 ns,
+                               hold -2.5 ps                        hold -5.7 ps
+   global route, round 2       -37.2 ps, TNS -5.59 ns,             -63.8 ps, TNS -1.29 ns,
+                               hold -46.1 ps, no overflow          hold -5.6 ps
+
+The worst paths after round 1 are the thread unit's issue decision
+(``u_thread_ctl.candidate_zone[2]`` to ``issue_done[1]`` and the point
+floor queue, -36.8 ps), after round 2 the second squarer
+(``u_tx_delay.bound_operand[2]`` to ``bound_low_square[13]``, -37.2 ps) and
+the transmit unit's phase-selected differences (-34.7 ps). Round 2 raised
+the total and left hold misses at FF on ``u_tx_delay.zone[0]``: -46.1 ps
+on its scan input (from ``u_apod.slot_data[67]``) and -33.5 ps on its
+data input; they were not traced further before the session's end. The worst setup is better than attempt 3's at
+every step (by 7.7, 38.0 and 26.6 ps); the transmit unit is still placed
+in two parts.
+
 Not run: detailed routing, the ECO, extraction, sign-off and the own
 checks on any layout of the repaired RTL.

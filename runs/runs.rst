@@ -194,6 +194,12 @@ attempt 3  6701a31    global route,     -88.6        -32.5     -48.5      0     
                       round 1           -74.8        -9.93     -5.7                              floorplan
                       round 2,          -63.8        -1.29     -5.6       0
                       stopped
+run 18     RTL        tree              -3.5         -0.04     +6.8       n/a       n/a          99,451     ``run18.rst``
+tree       6701a31,   global route,     -80.9        -19.5     -12.8      0         n/a          cells
+trial      leaf       first
+           split      round 1           -36.8        -2.86     -2.5
+                      round 2,          -37.2        -5.59     -46.1      0
+                      stopped
 =========  =========  ================  ===========  ========  =========  ========  ===========  =========  ===========================
 
 Timing is at SS in ``func`` with 5% derates and 27 ps uncertainty, with

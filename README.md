@@ -132,8 +132,12 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
   leaf rule puts buffers in series on 132 long leaf nets, and the 740
   register clock pins behind them arrive up to 111 ps later than any
   other, and the transmit unit is placed in two parts about 150 um apart.
-  The next attempt splits long leaves with a second leaf buffer on the
-  parent net and keeps the transmit unit in one region.
+  The tree stage now splits a long leaf with a second leaf buffer on its
+  parent net (`flow/cts.tcl`). On attempt 3's placement that tree read
+  -3.5 ps against -9.5, and global routing -36.8 ps after round 1 (TNS
+  -2.86 ns) and -37.2 ps after round 2 (TNS -5.59 ns, hold -46.1 ps)
+  against -74.8 and -63.8 ps; it has not been routed. Keeping the
+  transmit unit in one region is the next change.
 - Utilization, a listed miss: the repairs grow the netlist to about 15,100
   um2 of cells, 51.7% of the frozen core at the floorplan against the 48% target
   (47% to 49%). The outline is frozen and the die area is a locked goal, so
@@ -302,7 +306,7 @@ It repeated run 16 exactly, stage reports included, so each figure is run
 |---|---|---|---|
 | core clock | 1.125 GHz at SS with OCV | sign-off: setup +4.5 ps at SS in `func` (5% derates, 27 ps uncertainty); WNS +0.3 ps after placement (ideal clocks), -4.2 ps after the clock tree, -19.6 ps at global route, -14.8 ps on extracted parasitics after routing, +4.5 ps after the ECO | release run, bb29592 (as run 16; ECO of e4380c3) |
 | AXI4-Lite clock | 562.5 MHz, synchronous | timed together with `clk`; the clocks check passes (port registers of both clocks within the bar) | release run, bb29592 (as run 16) |
-| throughput | 0.65 taps per lane-cycle (5.2 at 8 lanes) on the workload defined in the specification (section Sizing and throughput) | 4.745 taps per cycle at 6 lanes, 0.79 per lane, on that workload; on main 4.745 at 6 lanes (0.79), 5.041 at 7 (0.72) and 6.282 at 8 (0.79) | bench `+test=workload`; sign-off goals, release run, bb29592 (as run 16); main's RTL of commit 205ff93, bench and `tb/run_lanes.sh` |
+| throughput | 0.65 taps per lane-cycle (5.2 at 8 lanes) on the workload defined in the specification (section Sizing and throughput) | 4.745 taps per cycle at 6 lanes, 0.79 per lane, on that workload; on main 4.745 at 6 lanes (0.79), 5.041 at 7 (0.72) and 6.282 at 8 (0.79) | bench `+test=workload`; sign-off goals, release run, bb29592 (as run 16); main's RTL of commit 6701a31 (sign-off's bench at commit 2fbaab7, `tb/run_lanes.sh` at commit 3c2b494; the same figures at commit 205ff93) |
 | size | about 50,000 instances | 88,006 cells after synthesis (arrays mapped word by word); 99,563 cells placed and 15,225 um2 of cells at sign-off, 52.4% with the macros | release run, bb29592 (as run 16) |
 | outline | 1.6:1, long side east-west, 48% | frozen core 257.796 x 160.92 um, 1.602:1, 48.1% at the floorplan; 51.9% after routing (own utilization report). Main's RTL: 51.7% at the floorplan (15,142 um2 of cells), missed | release run, bb29592 (as run 16) (outline of commit 2a57476); main, target check on run 18's third attempt, commit 6701a31 |
 | pins | echo west, output east, AXI4-Lite and pulse south | 251 pins on their planned edges and layers (view test on the abstract LEF) | release run, bb29592 (as run 16) |
