@@ -90,6 +90,58 @@ foreach inst [concat [list $gate_register] $root_gates] {
 puts [format "gplace: %d root clock gates and gate_open_reg placed at %.2f %.2f um" \
   [llength $root_gates] [expr {$group_x / double($dbu)}] [expr {$group_y / double($dbu)}]]
 
+# transmit unit region
+# Unfenced, the placer put the transmit unit in two parts about 150 um apart
+# (south-west and south-east), cutting its pipeline between the bound operand
+# and its squarer and between the phase and the corner sums. Run 18's worst
+# setup paths and hold misses at global route all lay on those cuts. A region
+# below the southern banks, east of the south-edge ports, put the thread
+# unit's set-up logic on both of its sides (run 19's first try: -78.5 ps at
+# placement, paths crossing the region twice). The region therefore fills the
+# south-east corner, below the lowest east lane band, where run 18 placed the
+# unit's first stages, and the set-up logic lies west of it. It is sized like
+# a lane band: 55% of the unit's area with 9% of growth.
+set tx_cells {}
+set tx_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match {u_tx_delay.*} [string map {\\ {}} [$inst getName]]]} {
+    lappend tx_cells $inst
+    set master [$inst getMaster]
+    set tx_area [expr {$tx_area + [$master getWidth] * double([$master getHeight])}]
+  }
+}
+if {[llength $tx_cells] == 0} {
+  error "gplace: no cells of u_tx_delay"
+}
+set die [$block getDieArea]
+set tx_y1 [$core yMax]
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  if {[string match lane* [$region getName]] && [$box xMin] > ([$die xMin] + [$die xMax]) / 2} {
+    set tx_y1 [expr {min($tx_y1, [$box yMin])}]
+  }
+}
+set tx_y1 [expr {$tx_y1 - 2 * $dbu}]
+set tx_y0 [$core yMin]
+set tx_y1 [expr {$tx_y0 + $row_height * (($tx_y1 - $tx_y0) / $row_height)}]
+set tx_x1 [$core xMax]
+set tx_width [expr {1.09 * $tx_area / 0.55 / ($tx_y1 - $tx_y0)}]
+set tx_x0 [expr {$tx_x1 - $site_width * int(ceil($tx_width / $site_width))}]
+set bank_x1 [lindex [lsort -integer -decreasing [lmap box $bank_boxes {lindex $box 2}]] 0]
+if {$tx_x0 < $bank_x1 + 2 * $dbu} {
+  error "gplace: the transmit unit's region would reach the banks"
+}
+set tx_region [odb::dbRegion_create $block tx]
+odb::dbBox_create $tx_region $tx_x0 $tx_y0 $tx_x1 $tx_y1
+set tx_group [odb::dbGroup_create $tx_region tx]
+foreach inst $tx_cells {
+  $tx_group addInst $inst
+}
+puts [format "gplace: transmit unit region %.2f %.2f %.2f %.2f um, %d cells, density %.2f" \
+  [expr {$tx_x0 / double($dbu)}] [expr {$tx_y0 / double($dbu)}] \
+  [expr {$tx_x1 / double($dbu)}] [expr {$tx_y1 / double($dbu)}] [llength $tx_cells] \
+  [expr {$tx_area / (double($tx_x1 - $tx_x0) * ($tx_y1 - $tx_y0))}]]
+
 # global placement
 # Slice registers are held where they stand while the placer spreads the rest,
 # then freed, so that legalization and sizing may move them by a few sites.
