@@ -144,11 +144,13 @@ band_tabs = shapes(0x0b2454, solid=True)
 band_labels = shapes(0xffffff, line_width=0)
 for name, box in bands:
     band_outlines.insert(db.DBox(*box))
+    label = "transmit" if name == "tx" else name.replace("lane", "lane ")
+    half = 26 * max(1.0, len(label) / 6)
     west = box[0] - die_x0 < die_x1 - box[2]
-    x = box[0] + 29 * pixel if west else box[2] - 29 * pixel
+    x = box[0] + (half + 3) * pixel if west else box[2] - (half + 3) * pixel
     y = (box[1] + box[3]) / 2
-    band_tabs.insert(db.DBox(x - 26 * pixel, y - 7 * pixel, x + 26 * pixel, y + 7 * pixel))
-    text(band_labels, name.replace("lane", "lane "), x, y, db.HAlign.HAlignCenter)
+    band_tabs.insert(db.DBox(x - half * pixel, y - 7 * pixel, x + half * pixel, y + 7 * pixel))
+    text(band_labels, label, x, y, db.HAlign.HAlignCenter)
 sram_boxes = shapes(0x303030, solid=True)
 sram_labels = shapes(0xffffff, line_width=0)
 for name, box in srams:

@@ -49,7 +49,8 @@ foreach inst [$block getInsts] {
   }
   set name [unit [$inst getName]]
   if {$name eq "" && [$inst getGroup] ne "NULL"} {
-    regsub {^lane} [[$inst getGroup] getName] lane name
+    # a lane band's group serves its lane, the tx group the transmit unit
+    set name [string map {tx transmit} [[$inst getGroup] getName]]
   }
   set cell_unit($inst) $name
   if {$name eq ""} {

@@ -93,14 +93,16 @@ puts [format "gplace: %d root clock gates and gate_open_reg placed at %.2f %.2f 
 # transmit unit region
 # Unfenced, the placer put the transmit unit in two parts about 150 um apart
 # (south-west and south-east), cutting its pipeline between the bound operand
-# and its squarer and between the phase and the corner sums. Run 18's worst
-# setup paths and hold misses at global route all lay on those cuts. A region
-# below the southern banks, east of the south-edge ports, put the thread
-# unit's set-up logic on both of its sides (run 19's first try: -78.5 ps at
-# placement, paths crossing the region twice). The region therefore fills the
-# south-east corner, below the lowest east lane band, where run 18 placed the
-# unit's first stages, and the set-up logic lies west of it. It is sized like
-# a lane band: 55% of the unit's area with 9% of growth.
+# and its squarer and between the phase and the corner sums; run 18's worst
+# setup paths and hold misses at global route lay on those cuts. In run 19,
+# a region below the southern banks put the thread unit's set-up logic on
+# both of its sides (-78.5 ps at placement), and one in the south-east corner
+# pushed the thread unit into the south-west corner, across the weight SRAM
+# from the rest of it: thread clock leaves and floor paths crossed the SRAM
+# (-94.0 ps at global route). The unit now fills the south-west corner, west
+# of the weight SRAM and below the lowest west lane band, and the thread unit
+# keeps the south-east. The corner holds the unit at a higher density than a
+# lane band's 55%.
 set tx_cells {}
 set tx_area 0.0
 foreach inst [$block getInsts] {
@@ -114,22 +116,22 @@ if {[llength $tx_cells] == 0} {
   error "gplace: no cells of u_tx_delay"
 }
 set die [$block getDieArea]
+set weight_box [[$block findInst u_apod.u_ram] getBBox]
 set tx_y1 [$core yMax]
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
-  if {[string match lane* [$region getName]] && [$box xMin] > ([$die xMin] + [$die xMax]) / 2} {
+  if {[string match lane* [$region getName]] && [$box xMax] < ([$die xMin] + [$die xMax]) / 2} {
     set tx_y1 [expr {min($tx_y1, [$box yMin])}]
   }
 }
-set tx_y1 [expr {$tx_y1 - 2 * $dbu}]
+set tx_x0 [$core xMin]
 set tx_y0 [$core yMin]
+set tx_x1 [expr {[$weight_box xMin] - 2 * $dbu}]
+set tx_x1 [expr {$tx_x0 + $site_width * (($tx_x1 - $tx_x0) / $site_width)}]
+set tx_y1 [expr {$tx_y1 - 2 * $dbu}]
 set tx_y1 [expr {$tx_y0 + $row_height * (($tx_y1 - $tx_y0) / $row_height)}]
-set tx_x1 [$core xMax]
-set tx_width [expr {1.09 * $tx_area / 0.55 / ($tx_y1 - $tx_y0)}]
-set tx_x0 [expr {$tx_x1 - $site_width * int(ceil($tx_width / $site_width))}]
-set bank_x1 [lindex [lsort -integer -decreasing [lmap box $bank_boxes {lindex $box 2}]] 0]
-if {$tx_x0 < $bank_x1 + 2 * $dbu} {
-  error "gplace: the transmit unit's region would reach the banks"
+if {$tx_area / (double($tx_x1 - $tx_x0) * ($tx_y1 - $tx_y0)) > 0.68} {
+  error "gplace: the transmit unit would fill more than 68% of the south-west corner"
 }
 set tx_region [odb::dbRegion_create $block tx]
 odb::dbBox_create $tx_region $tx_x0 $tx_y0 $tx_x1 $tx_y1
