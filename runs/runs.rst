@@ -200,6 +200,26 @@ trial      leaf       first
            split      round 1           -36.8        -2.86     -2.5
                       round 2,          -37.2        -5.59     -46.1      0
                       stopped
+run 19     RTL        placement,        -78.5        -34.07    -7.7       n/a       n/a          99,451     ``run19.rst``
+try 1      6701a31,   stopped                                                                    cells
+           transmit
+           region
+           below the
+           banks
+run 19     flow       placement         +0.1         0         -7.9       n/a       n/a          99,451     ``run19.rst``
+try 2      e5718d3    tree              -12.1        -1.52     +7.0       n/a       n/a          cells
+           (south-    global route,     -96.3        -61.2     -41.6      0         n/a
+           east       first
+           region)    round 1           -112.9       -36.3     -41.0
+                      round 2,          -94.0        -16.1     -7.1       0
+                      stopped
+run 19     flow       placement         +0.1         0         -7.9       n/a       n/a          99,451     ``run19.rst``
+try 3      3116f67    tree              -5.4         -0.02     +9.9       n/a       n/a          cells
+           (south-    global route,     -87.9        -25.6     -2.8       0         n/a
+           west       first
+           region)    round 1           -57.6        -3.77     -1.4
+                      round 2,          -32.8        -2.55     +8.6       0
+                      stopped
 =========  =========  ================  ===========  ========  =========  ========  ===========  =========  ===========================
 
 Timing is at SS in ``func`` with 5% derates and 27 ps uncertainty, with

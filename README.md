@@ -26,10 +26,10 @@ longer fire on legal input (the bank arbiter's age order after a long
 output stall, and the floor-wait bound at a line start). The first two
 change the netlist (99,451 cells after synthesis at commit 6701a31 against
 release 1.0's 88,015), so main's RTL is not signed off yet, and the figures
-below are release 1.0's. Run 18 (`runs/run18.rst`) is taking main's RTL
-through the flow; its attempts so far reached global routing and were
-stopped there or in the detailed router's first iteration, and each changed
-the RTL's longest paths with the same result in every cycle. At the frozen
+below are release 1.0's. Runs 18 and 19 (`runs/run18.rst`,
+`runs/run19.rst`) took main's RTL to global routing; the best, run 19's
+third try at commit 3116f67, read -32.8 ps of setup after two repair
+rounds with hold met, and has not been routed. At the frozen
 outline main's netlist fills 51.7% of the core at the floorplan, a miss of
 the 48% target (Open). The functional sign-off checks pass on main (bench
 16 of 16, coverage 3 of 3, mutants 29 of 30 and 20 of 20 in control
@@ -124,20 +124,17 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
 ### Open
 
 - Layout and sign-off of main's RTL (the repairs of release 1.0). Run 18
-  (`runs/run18.rst`) has not routed it yet. After two global-route repair
-  rounds its attempts read -59.4 ps (TNS -4.96 ns, RTL ddcbbcb), -54.3 ps
-  (-1.06 ns, ea53aab) and -63.8 ps (-1.29 ns, 6701a31), with no overflow;
-  each changed the worst paths, with the same result in every cycle, and
-  the worst moved on. Two causes run through all three: the tree stage's
-  leaf rule puts buffers in series on 132 long leaf nets, and the 740
-  register clock pins behind them arrive up to 111 ps later than any
-  other, and the transmit unit is placed in two parts about 150 um apart.
-  The tree stage now splits a long leaf with a second leaf buffer on its
-  parent net (`flow/cts.tcl`). On attempt 3's placement that tree read
-  -3.5 ps against -9.5, and global routing -36.8 ps after round 1 (TNS
-  -2.86 ns) and -37.2 ps after round 2 (TNS -5.59 ns, hold -46.1 ps)
-  against -74.8 and -63.8 ps; it has not been routed. Keeping the
-  transmit unit in one region is the next change.
+  (`runs/run18.rst`) and run 19 (`runs/run19.rst`) took it to global
+  routing; it has not been routed. Run 18's placements split the transmit
+  unit in two parts about 150 um apart, and its best global route read
+  -37.2 ps (TNS -5.59 ns, hold -46.1 ps) with the leaf-split tree. Run 19
+  gives the transmit unit a placement region (`flow/gplace.tcl`): in the
+  south-east corner it pushed the thread unit across the weight SRAM
+  (-94.0 ps); in the south-west corner, west of the weight SRAM (commit
+  3116f67, try 3), the tree read -5.4 ps and global routing -32.8 ps after
+  round 2 (TNS -2.55 ns, hold +8.6 ps, no overflow), the worst paths being
+  the transmit unit's `between` select into its bound operand. Routing, the
+  ECO and sign-off of try 3 are next (about 3 hours 40 minutes).
 - Utilization, a listed miss: the repairs grow the netlist to about 15,100
   um2 of cells, 51.7% of the frozen core at the floorplan against the 48% target
   (47% to 49%). The outline is frozen and the die area is a locked goal, so
