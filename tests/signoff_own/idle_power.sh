@@ -81,6 +81,11 @@ dump_window() {
   timeout 3600 "$work/obj/sim" +test=$run +dump_from_ns=$from ${to:++dump_to_ns=$to} +dump_file="$vcd" \
     +period_ns=$period_ns > "$work/${run}_window.log" 2>&1
   ! grep -q 'BENCH FAIL' "$work/${run}_window.log" && [ -s "$vcd" ] || miss "$run window run failed ($work/${run}_window.log)"
+  # Verilator dumps the bench's real variables too. OpenSTA's VCD reader has
+  # no real values: it skips "r<value>" and takes the identifier after it as
+  # a time when that begins with '#' (stoll fails). The design has no real
+  # variable, so their declarations and value changes are taken out.
+  sed -i -e '/^ *\$var real /d' -e '/^r[^ ]* [^ ]*$/d' "$vcd" || miss "$run window: real variables not taken out of $vcd"
   echo "$run window: $from to ${to:-the end} ns"
 }
 

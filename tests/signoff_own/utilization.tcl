@@ -1,5 +1,6 @@
 set database $::env(OWN_DB)
-set floorplan_pct 48.0
+# the outline target at the floorplan (the floorplan target check measures it)
+set floorplan_target_pct 48.0
 
 proc miss {text} {
   puts "UTILIZATION FAIL: $text"
@@ -56,4 +57,4 @@ if {[file exists $placed] && [file normalize $placed] ne [file normalize $databa
   report placement [areas $placed]
 }
 set final [report [file rootname [file tail $database]] [areas $database]]
-puts [format "UTILIZATION: %.1f%% of the core on %s (%.0f%% at the floorplan)" $final $database $floorplan_pct]
+puts [format "UTILIZATION: %.1f%% of the core on %s (target %.0f%% at the floorplan)" $final $database $floorplan_target_pct]
