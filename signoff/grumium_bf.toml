@@ -43,6 +43,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after synthesis and are stitched into chains by placement"
 
+# Yosys's fsm pass recodes the thread unit's set-up thread index (3 bits in
+# the RTL) as an 8-bit one-hot state and keeps the register's name, so the
+# netlist's setup_thread[0] to [2] are not the RTL's bits of that name
+# (synthesis log, FSM_RECODE: "mapping auto encoding to one-hot")
+[[retimed]]
+registers = ["u_thread_ctl.setup_thread*"]
+reason = "synthesis recodes setup_thread from a binary index to one-hot under the same name"
+
 # resets, registered once at the top of each domain
 [[timing.port]]
 name = ["rst_n", "cfg_rst_n"]
