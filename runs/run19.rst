@@ -4,7 +4,8 @@ Run 19: a placement region for the transmit unit
 Run 19 takes main's RTL (the RTL of commit 6701a31, unchanged since) through
 synthesis, placement, the clock tree and global routing in
 ``build/run19`` (``make groute FLOW_DIR=build/run19``), with stages on four
-threads and global routing on 12. It tests the change that run 18 named
+threads and global routing on 12; its third try then went on to detailed
+routing, the ECO and sign-off, which it passed. It tests the change that run 18 named
 last (``runs/run18.rst``): keeping the transmit unit in one region. Each try
 changes only ``flow/gplace.tcl`` and starts again from global placement.
 Synthesis gave the same netlist as run 18 (the same ``synth.v``, byte for
@@ -129,7 +130,124 @@ hold is met at FF. The worst paths are now inside the transmit unit: its
 select with a fanout of 32 in the denser region. ``runs/run19_groute.png``
 is try 3's global-route database.
 
-Not run in run 19: detailed routing, the ECO, extraction, sign-off and the
-own checks. The session ended before a route of try 3 could be started
-(route, ECO and sign-off take about 3 hours 40 minutes); try 3's database
-is the starting point for the next run.
+Try 3 routed: detailed route, ECO and sign-off
+-----------------------------------------------
+
+Try 3's global-route database went on with ``make signoff
+FLOW_DIR=build/run19 SIGNOFF_ARGS=--record`` at commit a9f24d9 (flow
+unchanged since 3116f67): detailed route, ECO, fill, final stage, GDS, the
+hand-off views, sign-off and the own checks. The detailed router took
+7,008 s (117 minutes on 12 threads, 44.4 GB) and ended with no violation
+after seven iterations (34,384, 3,861, 2,197, 52, 4, 2, 2, 0), with 821 mm
+of wire and 1,230,288 vias. The ECO stage took about 47 minutes, one
+router pass of 30 minutes among them:
+
+.. code-block:: text
+
+   eco clock: before, 15 of 18700 register clock pins over 55 ps at TT on 2 nets, at most 115.1 ps
+   eco: before, setup -17.8 ps, hold -28.9 ps, 0 slew and 0 capacitance misses (extracted)
+   eco clock: clknet_leaf_18_ingress_clk split, 5 of 30 sinks onto eco_clock_0 at 102.2 56.2 um
+   eco clock: clknet_leaf_41_thread_clk_regs split, 11 of 30 sinks onto eco_clock_1 at 129.3 114.9 um
+   eco: repaired, setup 5.2 ps, hold 5.1 ps, 0 slew and 0 capacitance misses (changed nets without wire)
+   eco: 43 cells added, 0 resized, 0 moved, 0 removed, 42 threshold swaps
+   eco route: 1 wired nets written differently, 0 violations after the router's first iteration
+   eco: after, setup 5.3 ps, hold 5.2 ps, 0 slew and 0 capacitance misses (extracted)
+   eco: second round, before, setup 5.3 ps, hold 5.2 ps, 0 slew and 0 capacitance misses (extracted)
+   eco: nothing to mend, database unchanged
+   eco clock: after, 0 of 18700 register clock pins over 55 ps at TT on 0 nets, at most 48.8 ps
+   eco: final round, no setup miss, eco.odb unchanged
+
+Detailed routing took setup from -32.8 ps at global route to -17.8 ps on
+extracted parasitics. The final stage's own report on the filled database
+reads setup +5.3 ps and hold +5.2 ps; its worst setup paths are the
+thread unit's zone compare into the floor and slot registers and the
+transmit unit's ``between`` select (+5.9 ps).
+
+The first sign-off of the run failed two items, neither of them in the
+layout:
+
+- rebuilt: the committed SS and FF Liberty models were release 1.0's. The
+  hand-off LEF was equal (same outline and pins). The models written by
+  the run's ``make handoff`` are committed under ``views/``.
+- rtl: 1,717 of 18,838 registers' next states read as differing from the
+  RTL, 201 of them proved different: ``cross_px``, ``cross_pz``,
+  ``end_px``, ``end_pz``, ``rising``, ``setup_wait`` and ``setup_thread``
+  of the thread unit's set-up engine. Yosys's fsm pass recodes
+  ``setup_thread`` (a 3-bit index in the RTL) as an 8-bit one-hot state and
+  keeps the register's name (synthesis log: "mapping auto encoding to
+  `one-hot` for this FSM"), so the check paired the netlist's one-hot bits
+  ``setup_thread[0]`` to ``[2]`` with the RTL's binary bits of the same
+  names. Every register that the set-up engine writes reads
+  ``setup_thread == t``, and the random runs that the other undecided
+  points rest on diverged from there. ``signoff/grumium_bf.toml`` now lists
+  the register under ``[[retimed]]`` with that reason; the equiv check,
+  which compares the final netlist with the synthesized one under the same
+  names, and the gate-level bench (gatesim, 24 of 24) passed on the same
+  database.
+
+The own idle-power check also failed in that run: OpenSTA's VCD reader has
+no real values and took the identifier ``##`` of a bench variable after
+``r-1`` as a time (``stoll``). ``tests/signoff_own/idle_power.sh`` now
+takes real variables out of the dumps before they are read; the design has
+none.
+
+Sign-off of run 19
+^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/grumium_bf.toml -D flow=build/run19 -j 10 --record``
+on the same final database with the models and the ``[[retimed]]`` entry of
+commit ded435e (42 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS grumium_bf: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. code-block:: text
+
+   figure                       run 19 (try 3)
+   setup, SS, func              +5.3 ps (76,988 timed endpoints), thread unit's zone compare into flight_floor
+   hold, FF                     +5.2 ps (bank_wdata into the echo SRAM's wd_in)
+   clock-pin slew, TT           47.3 ps at most (limit 60), 0 of 18,691 pins over
+   clock latency, skew          536.5 ps latency, 105.5 ps clock skew, 25.7 ps port skew (clk, limit 44.4)
+   static drop                  0.61% VDD (4.2 mV), 0.68% VSS (4.8 mV) (limit 3%)
+   power                        62.1 mW on the workload at TT (SRAMs from their Liberty and power.macro_mw)
+   cells                        110,213 placed, 16,729 um2 of cells, 56.0% of the core with the macros
+   wire                         821 mm, 1,230,898 vias, 0 router violations, 0 shorts, 0 opens
+   rtl                          18,680 of 19,508 registers proved; 828 of 59,115 compare points rest on
+                                64 random runs of 20,000 cycles, with 0 differences
+   throughput                   0.791 taps per lane-cycle at 6 lanes (goal at least 0.65)
+
+Sign-off's drc ran on 92 of the die's 459 windows (its default draw) and
+left 84,675 markers in 22 rules that stock blocks also break, which it does
+not judge.
+
+The own checks on the final database, each run with ``FLOW_DIR=build/run19``:
+four-state simulation after reset on the RTL, the synthesized netlist and the
+final database (8 control outputs known in all 637 cycles), lane slices
+(3,024 registers in band and bit order), SLVT 2.08% of 110,213 cells, idle
+power 3.2% of the workload's standard-cell power (1.130 of 35.870 mW, rerun
+after the VCD fix of commit dc106c2), utilization 55.6% of the core (52.6%
+at placement), and the view test on the hand-off views (VIEWS PASS). The
+first sign-off of the run and its own checks came from ``make signoff``; the
+passing sign-off and the reruns of the idle-power, utilization and view
+checks were called on their own, so this is not one uninterrupted ``make
+signoff`` from a clean checkout.
+
+.. code-block:: text
+
+   stage                         time
+   detailed route                117 min (7,008 s, 44.4 GB, 12 threads)
+   ECO, one router pass          about 47 min (router pass 30 min)
+   fill, final, GDS              5 min
+   hand-off views                5 min
+   sign-off                      42 min (-j 10)
+
+.. image:: run19_floorplan.png
+
+*Run 19's final database (``make floorplan-picture``): the transmit unit in
+its south-west region, the thread unit east of the weight SRAM.*
+
+.. image:: run19_gds.png
+
+*Signal metals M2 to M7 and their vias in run 19's GDS (``make
+gds-picture``).*

@@ -218,8 +218,15 @@ try 3      3116f67    tree              -5.4         -0.02     +9.9       n/a   
            (south-    global route,     -87.9        -25.6     -2.8       0         n/a
            west       first
            region)    round 1           -57.6        -3.77     -1.4
-                      round 2,          -32.8        -2.55     +8.6       0
-                      stopped
+                      round 2           -32.8        -2.55     +8.6       0
+                      detailed route    -17.8        n/a       -28.9      n/a       0
+                                        (extracted)            (FF)
+                      ECO, clock        +5.3         0         +5.2       n/a       0
+                      split, one        (extracted)            (FF)
+                      router pass
+                      sign-off          +5.3         0         +5.2       n/a       0 shorts     16,729
+                      (PASS, 29                                                                  um2 of
+                      checks)                                                                    cells
 =========  =========  ================  ===========  ========  =========  ========  ===========  =========  ===========================
 
 Timing is at SS in ``func`` with 5% derates and 27 ps uncertainty, with

@@ -9,87 +9,60 @@ with their line numbers on a 32-bit AXI4-Stream. The core runs at 1.125 GHz
 (`clk`) and the AXI4-Lite register file at 562.5 MHz (`cfg_clk`), with eight
 echo-buffer SRAMs and one weight SRAM (`fakeram_256x64`).
 
-![floorplan, run 16](runs/run16_floorplan.png)
+![floorplan, run 19](runs/run19_floorplan.png)
 
-*Run 16's final database (`make floorplan-picture`): the eight echo SRAMs in
-two rows of four at the centre, the weight SRAM at the south-west, the six
-lane bands at the west and east edges, the other units coloured, and the
-signal routing faint.*
+*Run 19's final database (`make floorplan-picture`): the eight echo SRAMs in
+two rows of four at the centre, the weight SRAM at the south-west with the
+transmit unit's region west of it, the six lane bands at the west and east
+edges, the other units coloured, and the signal routing faint.*
 
 ## Status
 
-Main holds the repairs of four defects found in release 1.0, each with a
-bench test that fails on release 1.0's RTL and passes on main's: the
-emission now takes `CTRL.OUT_SHIFT` with its pulse, the ring floor covers
-every point that a running line can still issue, and two RTL assertions no
-longer fire on legal input (the bank arbiter's age order after a long
-output stall, and the floor-wait bound at a line start). The first two
-change the netlist (99,451 cells after synthesis at commit 6701a31 against
-release 1.0's 88,015), so main's RTL is not signed off yet, and the figures
-below are release 1.0's. Runs 18 and 19 (`runs/run18.rst`,
-`runs/run19.rst`) took main's RTL to global routing; the best, run 19's
-third try at commit 3116f67, read -32.8 ps of setup after two repair
-rounds with hold met, and has not been routed. At the frozen
-outline main's netlist fills 51.7% of the core at the floorplan, a miss of
-the 48% target (Open). The functional sign-off checks pass on main (bench
-16 of 16, coverage 3 of 3, mutants 29 of 30 and 20 of 20 in control
-logic). The trials before run 18 are in `runs/run17_trial.rst`.
+Main's RTL (commit 6701a31: release 1.0 with the repairs of issue 25's
+four defects, each with a bench test that fails on release 1.0's RTL and
+passes on main's) is signed off. Run 19 (`runs/run19.rst`), the third try
+of its layout (flow of commit 3116f67, the transmit unit in a placement
+region at the south-west corner), gives `SIGNOFF PASS` for `grumium_bf`
+with the locked limits, die-area goal included: 29 checks pass and none is
+pending (`signoff/pending` is empty). The sign-off run is of commit
+ded435e, and `runs/signoff.csv` is its record. The own checks and the view
+test pass on its final database. Utilization is a listed miss: main's
+netlist fills 51.7% of the frozen core at the floorplan against the 48%
+target (Open).
 
-Release 1.0 is signed off. The release run (`runs/release.rst`), one
-uninterrupted `make signoff SIGNOFF_ARGS=--record` on a fresh clone of
-commit bb29592 with an empty build folder, gives `SIGNOFF PASS` for
-`grumium_bf` with the locked limits, die-area goal included: 28 checks
-pass and none is pending (`signoff/pending` is empty). Its lock check had
-no lock copy beside the clone to compare with and gave N/A; on the same
-limits file it passes in the working copy. The own checks and the view
-test pass on its final database, and `runs/signoff.csv` is its record.
-The release run repeats run 16 (`runs/run16.rst`) exactly: the same
-netlist, DEF and views, and every sign-off item reads the same. The RTL
-is the frozen RTL of commit 4601a0c.
-
-| figure | release run sign-off (commit bb29592, equal to run 16's) |
+| figure | run 19 sign-off (main's RTL, commit ded435e) |
 |---|---|
-| setup, SS, `func` | +4.5 ps (71,984 timed endpoints) |
-| hold, FF | +4.5 ps |
-| clock-pin slew, TT | 47.8 ps at most (limit 60) |
-| clock latency, skew | 506.5 ps latency, 220.0 ps clock skew, 60.3 ps port skew (sign-off's figures; the clocks check passes) |
-| static drop | 0.80% (5.6 mV; limit 3%) |
-| power | 59.3 mW (each SRAM taken as 2 mW) |
-| cells, area | 99,563 placed, 15,225 um2 of cells, 52.4% with the SRAMs |
-| wire | 708 mm, no router violation, no short, drc and lvs pass |
+| setup, SS, `func` | +5.3 ps (76,988 timed endpoints) |
+| hold, FF | +5.2 ps |
+| clock-pin slew, TT | 47.3 ps at most (limit 60) |
+| clock latency, skew | 536.5 ps latency, 105.5 ps clock skew, 25.7 ps port skew (sign-off's figures; the clocks check passes) |
+| static drop | 0.68% (4.8 mV, VSS; limit 3%) |
+| power | 62.1 mW on the workload at TT |
+| cells, area | 110,213 placed, 16,729 um2 of cells, 56.0% of the core with the SRAMs |
+| wire | 821 mm, no router violation, no short, drc and lvs pass |
 
-What closed it, against run 15 (`runs/run15.rst`, `SIGNOFF FAIL` on slack,
-electrical and clocks):
+The run was not one uninterrupted `make signoff` from a clean checkout:
+the routed stages ran from run 19's global-route database in one `make
+signoff`, and sign-off and three own checks were run again on the same
+final database after the fixes of commits dc106c2 and ded435e (see the
+run record). A release run of main is not made.
 
-- The ECO, its router pass and the final stage read the SDC after the
-  extracted parasitics, as sign-off does, so that the port budgets count
-  from the same reference register (hold on the routed database read +1.2
-  ps where run 15's ECO had read -13.9 ps).
-- The ECO repairs slew and capacitance at their limits on extracted
-  parasitics. Run 15's 20% margin split nets that met their limits and
-  routed 15 slew misses.
-- The ECO splits clock leaf nets whose register clock pins exceed 55 ps at
-  TT (`flow/eco_clock.tcl`): the two nets behind run 15's 14 clock-pin
-  misses (86.0 and 71.8 ps routed) now read 48.4 ps at most.
-- A second repair round on the router pass's extraction, routed again,
-  mended the hold misses that the split left (-13.4 ps to +4.5 ps).
-
-The hand-off views under `views/` are written by the release run's
-`make handoff` and held equal to the build by sign-off's rebuilt check.
+The hand-off views under `views/` are written by run 19's `make handoff`
+and held equal to the build by sign-off's rebuilt check.
 
 ## Release 1.0
 
-Release 1.0 is commit bb29592 (tag `v1.0`). Its release run built every
+Release 1.0 is commit bb29592. Its release run built every
 stage from synthesis to the GDS, the hand-off views and the sign-off report
 in 4 hours 44 minutes on 15 cores (detailed route 104 minutes on 12
 threads, 41.5 GB). The chip integration takes from it:
 
 | deliverable | where |
 |---|---|
-| abstract LEF, Liberty at SS and at FF | `views/` (generated by `make handoff`, equal to the release build) |
+| abstract LEF, Liberty at SS and at FF | `views/` at commit bb29592 (generated by `make handoff`, equal to the release build); on main `views/` holds run 19's |
 | GDS, netlist, SPEF, SDC of `func` and `shift` | `make handoff` into `FLOW_DIR/handoff` (not committed) |
 | integration notes and pin table | `doc/integration.rst`, `doc/pin_table.rst` |
-| sign-off record | `runs/signoff.csv`, `runs/release.rst` |
+| sign-off record | `runs/release.rst`, and `runs/signoff.csv` at commit bb29592 (on main it is run 19's) |
 
 The Liberty models rest on the typical-only SRAM view, so their SRAM arcs
 are estimates, as are sign-off's power and drop figures for the SRAMs.
@@ -99,8 +72,9 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
 - Specification, interface, integration notes and design review table
   (`doc/`); each review finding has its test or run in the review table.
 - Reference model and its generated cases; the whole RTL at `LANES` = 6
-  (`runs/sizing.rst`), frozen at commit 4601a0c with the outline of commit
-  2a57476 (die 262.116 x 165.24 um, core 257.796 x 160.92 um).
+  (`runs/sizing.rst`), frozen for release 1.0 at commit 4601a0c and
+  repaired on main at commit 6701a31, with the outline of commit 2a57476
+  (die 262.116 x 165.24 um, core 257.796 x 160.92 um).
 - The bench: bit-exact against the model, 16 of 16 at sign-off, coverage 3
   of 3, 4.745 taps per cycle at 6 lanes (5.041 at 7 and 6.282 at 8 in
   `tb/run_lanes.sh`). Its twelve runs include the repairs' tests: the
@@ -108,11 +82,18 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
   `ring_focal`, `ring_threads`, `ring_edge`), the `OUT_SHIFT` write after the saturation case, the
   arbiter stall after the backpressure test and the line start after the
   pulses test, each also runnable alone by its name.
-- Scan: 16 chains of 1,089 to 1,090 flops with one lockup latch, stitched by
+- Scan: 16 chains of 1,168 to 1,169 flops on main (1,089 to 1,090 in release
+  1.0) with one lockup latch, stitched by
   placement; the shift simulation passes every chain and fails on a broken
   link.
-- Every sign-off check, on the release run and on run 16.
-- Own checks on the release run's final database (as on run 16's): four-state simulation after reset
+- Every sign-off check: on main's RTL in run 19 (commit ded435e), and on
+  release 1.0 in the release run and run 16.
+- Own checks on run 19's final database: four-state simulation after reset
+  (RTL, synthesized netlist, final database), lane slices (3,024 registers
+  in band and bit order), SLVT share 2.08% of 110,213 cells, idle power 3.2%
+  of the workload's, utilization 55.6% of the core (52.6% at placement), and
+  the view test.
+- Own checks on release 1.0's release run (as on run 16's): four-state simulation after reset
   (RTL, synthesized netlist, final database), lane slices (3,024 registers
   in band and bit order), SLVT share 1.67% of 99,563 cells, idle power 3.3%
   of the workload's, utilization 51.9% of the core (48.8% at placement,
@@ -123,24 +104,24 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
 
 ### Open
 
-- Layout and sign-off of main's RTL (the repairs of release 1.0). Run 18
-  (`runs/run18.rst`) and run 19 (`runs/run19.rst`) took it to global
-  routing; it has not been routed. Run 18's placements split the transmit
-  unit in two parts about 150 um apart, and its best global route read
-  -37.2 ps (TNS -5.59 ns, hold -46.1 ps) with the leaf-split tree. Run 19
-  gives the transmit unit a placement region (`flow/gplace.tcl`): in the
-  south-east corner it pushed the thread unit across the weight SRAM
-  (-94.0 ps); in the south-west corner, west of the weight SRAM (commit
-  3116f67, try 3), the tree read -5.4 ps and global routing -32.8 ps after
-  round 2 (TNS -2.55 ns, hold +8.6 ps, no overflow), the worst paths being
-  the transmit unit's `between` select into its bound operand. Routing, the
-  ECO and sign-off of try 3 are next (about 3 hours 40 minutes).
+- A release run of main's RTL: one uninterrupted `make signoff` from a
+  clean checkout, as release 1.0 had. Run 19 was signed off from a build
+  folder in several calls (Status).
 - Utilization, a listed miss: the repairs grow the netlist to about 15,100
   um2 of cells, 51.7% of the frozen core at the floorplan against the 48% target
   (47% to 49%). The outline is frozen and the die area is a locked goal, so
   the logic has to shrink by about 1,100 um2. The floorplan target check
   fails the item on main, and CI's step passes only while the failing items
   are exactly those of `flow/target_misses.txt`.
+- The integration notes' measured figures (`doc/integration.rst`: clock
+  arrivals, port timing, power) are release 1.0's and were not measured
+  again on run 19; its pin table is unchanged (same LEF).
+- Synthesis recodes the thread unit's `setup_thread` to one-hot and keeps
+  its name (Yosys's fsm pass), so the rtl check needs it listed under
+  `[[retimed]]` in `signoff/grumium_bf.toml`; its dependents then rest on
+  the check's random runs. Naming recoded state registers apart, or
+  keeping them binary, changes the netlist and was left to the next full
+  run.
 - The tree and global-route stages still read the SDC ahead of their
   parasitics, so their port budgets count from a register chosen on
   unwired clock nets (2.0 ps early at SS, 4.3 ps late at FF on run 16's
@@ -293,28 +274,26 @@ are estimates, as are sign-off's power and drop figures for the SRAMs.
 
 ## Targets and results
 
-Figures from the release run of commit bb29592 (RTL 4601a0c) unless named.
-They are release 1.0's. Main's RTL (see Status) has not been laid out in
-full, and only the rows that name main come from it.
-It repeated run 16 exactly, stage reports included, so each figure is run
-16's as well.
+Figures of main's RTL from run 19 (`runs/run19.rst`): its routed stages at
+commit a9f24d9 (flow of 3116f67) and its sign-off at commit ded435e, unless
+named. Release 1.0's figures are in `runs/release.rst`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.125 GHz at SS with OCV | sign-off: setup +4.5 ps at SS in `func` (5% derates, 27 ps uncertainty); WNS +0.3 ps after placement (ideal clocks), -4.2 ps after the clock tree, -19.6 ps at global route, -14.8 ps on extracted parasitics after routing, +4.5 ps after the ECO | release run, bb29592 (as run 16; ECO of e4380c3) |
-| AXI4-Lite clock | 562.5 MHz, synchronous | timed together with `clk`; the clocks check passes (port registers of both clocks within the bar) | release run, bb29592 (as run 16) |
-| throughput | 0.65 taps per lane-cycle (5.2 at 8 lanes) on the workload defined in the specification (section Sizing and throughput) | 4.745 taps per cycle at 6 lanes, 0.79 per lane, on that workload; on main 4.745 at 6 lanes (0.79), 5.041 at 7 (0.72) and 6.282 at 8 (0.79) | bench `+test=workload`; sign-off goals, release run, bb29592 (as run 16); main's RTL of commit 6701a31 (sign-off's bench at commit 2fbaab7, `tb/run_lanes.sh` at commit 3c2b494; the same figures at commit 205ff93) |
-| size | about 50,000 instances | 88,006 cells after synthesis (arrays mapped word by word); 99,563 cells placed and 15,225 um2 of cells at sign-off, 52.4% with the macros | release run, bb29592 (as run 16) |
-| outline | 1.6:1, long side east-west, 48% | frozen core 257.796 x 160.92 um, 1.602:1, 48.1% at the floorplan; 51.9% after routing (own utilization report). Main's RTL: 51.7% at the floorplan (15,142 um2 of cells), missed | release run, bb29592 (as run 16) (outline of commit 2a57476); main, target check on run 18's third attempt, commit 6701a31 |
-| pins | echo west, output east, AXI4-Lite and pulse south | 251 pins on their planned edges and layers (view test on the abstract LEF) | release run, bb29592 (as run 16) |
-| SLVT share | at most 25% of cells | 1.67% of 99,563 cells (own check on the final database) | release run, bb29592 (as run 16) |
-| routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply straps on M8 and M9; detailed routing to no violation in seven iterations, both ECO router passes clean; routing, drc and lvs pass | release run, bb29592 (as run 16) |
-| lane registers | in their bands, ordered by bit | 3,024 registers in band and in bit order on the final database (own check) | release run, bb29592 (as run 16) |
-| hold at FF | met | sign-off: +4.5 ps (after the ECO's 59 hold buffers in two rounds) | release run, bb29592 (as run 16) |
-| static IR drop | 3% per rail | sign-off: 0.80% worst (5.6 mV), static, with the M9 straps as ideal supplies | release run, bb29592 (as run 16) |
-| power | idle at most 15% of the sustained figure | idle 1.080 mW of standard cells against 33.070 mW on the workload (3.3%), at TT from bench activity; with the SRAMs' Liberty power, 2.240 mW idle and 41.100 mW on the workload; sign-off's figure 59.3 mW with each SRAM taken as 2 mW | release run, bb29592 (as run 16) |
-| clock-pin slew | 60 ps at TT (sign-off's limit for ASAP7) | sign-off: 47.8 ps at most | release run, bb29592 (as run 16) |
-| scan | 16 balanced chains | 16 chains of 1,089 to 1,090 flops, one lockup latch | release run, bb29592 (as run 16); shift simulation in CI |
+| core clock | 1.125 GHz at SS with OCV | sign-off: setup +5.3 ps at SS in `func` (5% derates, 27 ps uncertainty); WNS +0.1 ps after placement (ideal clocks), -5.4 ps after the clock tree, -32.8 ps at global route after two repair rounds, -17.8 ps on extracted parasitics after routing, +5.3 ps after the ECO | run 19 sign-off, commit ded435e (flow 3116f67, RTL 6701a31) |
+| AXI4-Lite clock | 562.5 MHz, synchronous | timed together with `clk`; the clocks check passes (port registers of both clocks within the bar) | run 19 sign-off, commit ded435e (flow 3116f67, RTL 6701a31) |
+| throughput | 0.65 taps per lane-cycle (5.2 at 8 lanes) on the workload defined in the specification (section Sizing and throughput) | 4.745 taps per cycle at 6 lanes (0.79 per lane, sign-off goal), 5.041 at 7 (0.72) and 6.282 at 8 (0.79) | bench `+test=workload`, run 19 sign-off, commit ded435e (flow 3116f67, RTL 6701a31); `tb/run_lanes.sh` at commit 3c2b494 on the same RTL |
+| size | about 50,000 instances | 99,442 cells after synthesis (arrays mapped word by word); 110,213 cells placed and 16,729 um2 of cells at sign-off | run 19 sign-off, commit ded435e (flow 3116f67, RTL 6701a31) |
+| outline | 1.6:1, long side east-west, 48% | frozen core 257.796 x 160.92 um, 1.602:1; 51.7% at the floorplan (15,142 um2 of cells), missed; 55.6% after routing (own utilization report) | outline of commit 2a57476; floorplan target check on run 18's third attempt (same netlist), commit 6701a31; run 19 sign-off, commit ded435e (flow 3116f67, RTL 6701a31) |
+| pins | echo west, output east, AXI4-Lite and pulse south | 251 pins on their planned edges and layers (view test on the abstract LEF) | run 19 sign-off, commit ded435e (flow 3116f67, RTL 6701a31) |
+| SLVT share | at most 25% of cells | 2.08% of 110,213 cells (own check on the final database) | run 19 final database |
+| routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply straps on M8 and M9; detailed routing to no violation in seven iterations, the ECO's router pass clean; routing, drc and lvs pass | run 19 sign-off, commit ded435e (flow 3116f67, RTL 6701a31) |
+| lane registers | in their bands, ordered by bit | 3,024 registers in band and in bit order on the final database (own check) | run 19 final database |
+| hold at FF | met | sign-off: +5.2 ps (after the ECO's 43 added cells, hold buffers among them) | run 19 sign-off, commit ded435e (flow 3116f67, RTL 6701a31) |
+| static IR drop | 3% per rail | sign-off: 0.68% worst (4.8 mV, VSS), static, with the M9 straps as ideal supplies | run 19 sign-off, commit ded435e (flow 3116f67, RTL 6701a31) |
+| power | idle at most 15% of the sustained figure | idle 1.130 mW of standard cells against 35.870 mW on the workload (3.2%), at TT from bench activity; sign-off's figure 62.1 mW on the workload | run 19 final database (own check after commit dc106c2); run 19 sign-off, commit ded435e (flow 3116f67, RTL 6701a31) |
+| clock-pin slew | 60 ps at TT (sign-off's limit for ASAP7) | sign-off: 47.3 ps at most | run 19 sign-off, commit ded435e (flow 3116f67, RTL 6701a31) |
+| scan | 16 balanced chains | 16 chains of 1,168 to 1,169 flops (18,690 in all), one lockup latch; shift simulation in CI | run 19 stitch stage (`scan_chains.rpt`), commit 3116f67 |
 
 ## Using the repository
 
