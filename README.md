@@ -45,7 +45,9 @@ The run was not one uninterrupted `make signoff` from a clean checkout:
 the routed stages ran from run 19's global-route database in one `make
 signoff`, and sign-off and three own checks were run again on the same
 final database after the fixes of commits dc106c2 and ded435e (see the
-run record). A release run of main is not made.
+run record). A release run of main is not made. Main was laid out by a new run, so no
+ECO script or metal patch outside the flow's own stages was written for the
+repairs.
 
 The hand-off views under `views/` are written by run 19's `make handoff`
 and held equal to the build by sign-off's rebuilt check.
